@@ -417,7 +417,8 @@ and ``map_req_ready`` are 0, and PURGE follows.
 BIST run bit asynchronously. It must stay low for at least 20 ns. A TAP reset
 alone stops a running BIST, after which the engine initialises the map and
 node tables as after a BIST run. A core reset alone leaves the TAP state
-unchanged and clears the BIST results.
+unchanged, stops a running BIST and clears the BIST done flag, and keeps the
+last results (9.4).
 
 8.2 Memory BIST
 ---------------
@@ -505,8 +506,9 @@ started, stopped or not, makes the engine initialise the map and node tables
 9.4 MBIST_STATUS
 ----------------
 
-MBIST_STATUS is read only. The results are held in the ``clk`` domain from
-the end of a run until the next start or core reset. Capture-DR loads them
+MBIST_STATUS is read only. The results and the refused flag are held in the
+``clk`` domain from the end of a request until the next run starts, and a
+core reset does not clear them. Capture-DR loads them
 only after the done flag has passed a two-stage synchronizer in the ``tck``
 domain, and captures all zeros before that, so a scan never returns a
 partial result. The bits are given in the table.

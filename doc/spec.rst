@@ -634,8 +634,9 @@ Kind  Error                Address field [15:0]
 3     journal fatal        row address within the journal macro
 ====  ===================  ===============================================================
 
-Journal errors are reported with memory identifier 5 whichever macro held
-the row. The journal fatal ERROR packet has a second beat that holds the mask
+A journal fatal error names journal1 (6) when only its half of the row
+failed, and journal0 (5) otherwise. An overflow is reported with
+identifier 5. The journal fatal ERROR packet has a second beat that holds the mask
 of slots with link writes outstanding at the error, slot s in bit s. Only
 the first fatal error is reported. Uncorrectable errors share one waiting
 ERROR packet, and an error that finds it occupied is counted and flagged but
@@ -843,10 +844,10 @@ against the clock tree and for the skew between the reset and clock trees.
 If ``rst_n`` rises in cycle c, the first event accepted is in cycle c+2.
 
 A core reset clears the BIST done flag in the ``clk`` domain, but its copy
-in the ``tck`` domain falls only two to three TCK cycles later. A capture of
-MBIST_STATUS in that window reports done with the cleared results, which
-read as passed. MBIST_STATUS must therefore not be read earlier than three
-TCK cycles after a core reset is asserted.
+in the ``tck`` domain falls only two to three TCK cycles later. The results
+and the refused flag are therefore not cleared by a core reset, so a capture
+of MBIST_STATUS in that window returns the last request's results and never a
+false pass. They are cleared when the next run starts.
 
 ``jtag_trst_n`` resets its flops asynchronously, so its minimum is set by the
 cells' recovery and removal times and their minimum pulse width, which are

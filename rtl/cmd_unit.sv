@@ -56,6 +56,7 @@ module cmd_unit
   input  logic                                 journal_corrected,
   input  logic                                 journal_fatal,
   input  logic [7:0]                           journal_fatal_row,
+  input  logic                                 journal_fatal_odd,
   input  logic [SLOTS-1:0]                     journal_fatal_slots,
 
   // BIST
@@ -897,6 +898,7 @@ module cmd_unit
   // response a waiting engine packet goes first.
   logic                   fatal_pending;
   logic [7:0]             fatal_row;
+  logic [3:0]             fatal_memory;
   logic [SLOTS-1:0]       fatal_slots;
   logic                   overflow_pending;
   logic                   error_valid;
@@ -922,8 +924,9 @@ module cmd_unit
 
   always_ff @(posedge clk) begin
     if (journal_fatal && !flag_fatal) begin
-      fatal_row   <= journal_fatal_row;
-      fatal_slots <= journal_fatal_slots;
+      fatal_row    <= journal_fatal_row;
+      fatal_memory <= journal_fatal_odd ? MEM_JOURNAL1 : MEM_JOURNAL0;
+      fatal_slots  <= journal_fatal_slots;
     end
   end
 
@@ -1120,7 +1123,7 @@ module cmd_unit
 
   always_ff @(posedge clk) begin
     if (claim_fatal)
-      engine_word <= {PKT_ERROR, 8'b0, MEM_JOURNAL0, ERR_JOURNAL_FATAL, 24'b0, 8'b0, fatal_row};
+      engine_word <= {PKT_ERROR, 8'b0, fatal_memory, ERR_JOURNAL_FATAL, 24'b0, 8'b0, fatal_row};
     else if (claim_drained)
       engine_word <= drained_word;
     else if (claim_overflow)

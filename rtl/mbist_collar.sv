@@ -140,8 +140,10 @@ module mbist_collar
 
   assign start = cmd.active & ~active;
 
+  // A core reset keeps the results, because the tck domain may still be
+  // capturing them behind a done flag that has not yet fallen there.
   always_ff @(posedge clk) begin
-    if (!core_rst_n || start) begin
+    if (start) begin
       fail     <= 1'b0;
       fail_row <= '0;
     end else if (compare && |mismatch && !fail) begin

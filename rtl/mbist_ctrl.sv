@@ -100,6 +100,7 @@ module mbist_ctrl
   // A falling run bit stops the run before the macros are handed back
   assign stop = ~run & (state == LEAD || state == MARCH || state == DRAIN);
 
+  // refused is kept through a core reset, like the collars' results
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       state             <= IDLE;
@@ -112,7 +113,6 @@ module mbist_ctrl
       bist_active       <= 1'b0;
       bist_init_request <= 1'b0;
       done              <= 1'b0;
-      refused           <= 1'b0;
     end else if (stop) begin
       state             <= TAIL;
       count             <= '0;

@@ -102,6 +102,7 @@ module qme
   logic                    journal_corrected;
   logic                    journal_fatal;
   logic [7:0]              journal_fatal_row;
+  logic                    journal_fatal_odd;
   logic [SLOTS-1:0]        journal_fatal_slots;
 
   // ==========================================================================
@@ -453,6 +454,7 @@ module qme
     .journal_corrected   (journal_corrected),
     .journal_fatal       (journal_fatal),
     .journal_fatal_row   (journal_fatal_row),
+    .journal_fatal_odd   (journal_fatal_odd),
     .journal_fatal_slots (journal_fatal_slots)
   );
 
@@ -558,6 +560,7 @@ module qme
     .journal_corrected        (journal_corrected),
     .journal_fatal            (journal_fatal),
     .journal_fatal_row        (journal_fatal_row),
+    .journal_fatal_odd        (journal_fatal_odd),
     .journal_fatal_slots      (journal_fatal_slots),
     .bist_active              (bist_active),
     .init_done                (init_done),

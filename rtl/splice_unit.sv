@@ -40,6 +40,7 @@ module splice_unit
   output logic                                         journal_corrected,
   output logic                                         journal_fatal,
   output logic [7:0]                                   journal_fatal_row,
+  output logic                                         journal_fatal_odd,
   output logic [SLOTS-1:0]                             journal_fatal_slots
 );
 
@@ -255,6 +256,7 @@ module splice_unit
   // trusted, so no record is used from then on and no release follows.
   logic [JOURNAL_MACROS-1:0][ROW_W-1:0] land_row_q;
   logic                                 land_bad_q;
+  logic                                 land_bad_odd_q;
   logic                                 land_fixed_q;
   logic [ADDR_W-1:0]                    land_addr_q;
   logic                                 land_valid;
@@ -264,9 +266,10 @@ module splice_unit
     if (landing) begin
       land_row_q[0] <= ROW_W'(read_data[0]);
       land_row_q[1] <= ROW_W'(read_data[1]);
-      land_bad_q    <= |read_bad;
-      land_fixed_q  <= |read_corrected;
-      land_addr_q   <= land_ptr_q;
+      land_bad_q     <= |read_bad;
+      land_bad_odd_q <= read_bad[1] & ~read_bad[0];
+      land_fixed_q   <= |read_corrected;
+      land_addr_q    <= land_ptr_q;
     end
   end
 
@@ -290,6 +293,7 @@ module splice_unit
   always_ff @(posedge clk) begin
     if (fatal_now) begin
       journal_fatal_row   <= land_addr_q;
+      journal_fatal_odd   <= land_bad_odd_q;
       journal_fatal_slots <= ~link_idle;
     end
   end
