@@ -67,12 +67,12 @@
       "+test=links +seed=2",
       "+test=resets",
       "+test=bist",
-      "+test=memory +fault_mem=map2 +fault_addr=5 +fault_kind=1 +fault_mask=FFFFFFFF00000003",
+      "+test=memory +fault_mem=map2 +fault_addr=5 +fault_kind=2 +fault_mask=0000000000400000FFFFFFFF00000003",
       "+test=memory +fault_mem=node1 +fault_addr=9 +fault_kind=1 +fault_mask=3",
       "+test=memory +fault_mem=node0 +fault_addr=200 +fault_kind=1 +fault_mask=3FFFFFFFF",
       "+test=memory +fault_mem=context +fault_addr=3 +fault_kind=2 +fault_mask=30000000000000001FFFFFFFFFFFFFFFF",
       "+test=memory +fault_mem=journal0 +fault_addr=2 +fault_kind=0 +fault_mask=3",
-      "+test=memory +fault_mem=journal1 +fault_addr=2 +fault_kind=0 +fault_mask=1"
+      "+test=memory +fault_mem=journal1 +fault_addr=2 +fault_kind=2 +fault_mask=0100200000000000"
     ]
   },
   "spec": "doc/spec.rst",

@@ -739,8 +739,8 @@ TAIL     the collars hand the macros back before ``bist_active`` falls
 ``bist_init_request`` pulses once at the end of TAIL, also after a stop, and
 the map and node tables are then initialised again. A request made while a
 slot is open or the initialisation is running is refused and changes
-nothing. The collar results are cleared when a run starts and by the core
-reset.
+nothing. The collar results are cleared when a run starts. A core reset
+leaves them, for the reason given in section 8.
 
 7.3 TAP
 -------
@@ -811,7 +811,7 @@ Reset                   Effect
 ======================  ===============================================================================
 ``rst_n`` alone         frees every slot, empties the journal and the notice queue, and clears the
                         counters and every flag. ``marker_base`` returns to its reset value. A running
-                        BIST stops and its results are cleared. Link writes not yet accepted are
+                        BIST stops and done is cleared, while the results are kept. Link writes not yet accepted are
                         dropped. After release the map and node tables are initialised and PURGE is
                         sent. The TAP state, the instruction and MBIST_CTRL are unchanged, and BIST
                         does not start again until the run bit falls and rises.

@@ -105,6 +105,7 @@ module qme_qm
   logic [11:0]  enq_force_queue [2];
   bit           deq_force_valid [2];
   logic [11:0]  deq_force_queue [2];
+  bit           idle_decoys;         // idle lanes carry the fields of a migrating queue
   bit           raw_valid [4];
   logic [3:0]   raw_kind  [4];
   logic [11:0]  raw_queue [4];
@@ -211,6 +212,7 @@ module qme_qm
     end
     for (int l = 0; l < 4; l++)
       raw_valid[l] = 0;
+    idle_decoys = 0;
     recovering = 0;
   endfunction
 
@@ -720,6 +722,16 @@ module qme_qm
         ev_queue[12*l +: 12] = raw_queue[l];
         ev_cell[16*l +: 16]  = raw_cell[l];
       end
+
+    // fields of a lane without valid must be ignored
+    if (idle_decoys && frozen_list.size() > 0)
+      for (int l = 0; l < 4; l++)
+        if (!ev_valid[l]) begin
+          q = frozen_list[rnd() % frozen_list.size()];
+          ev_kind[4*l +: 4]    = (l < 2) ? EV_ENQUEUE : ((rnd() % 2 == 0) ? EV_MARKER : EV_FROZEN);
+          ev_queue[12*l +: 12] = q;
+          ev_cell[16*l +: 16]  = (l >= 2 && q_marker[q] != NULL_CELL) ? q_marker[q] : 16'(rnd());
+        end
 
     for (int l = 0; l < 4; l++)
       if (ev_valid[l])

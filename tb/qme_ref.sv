@@ -241,6 +241,8 @@ module qme_ref
   int           live_limit;
   bit           live_enable;
   bit           silent_link_errors;
+  bit           links_lossy;         // records lost to an overflow: link data is not checked
+  int           closed_links [int];  // links still due at a lossy RESUME, by address, with their slot
 
   function automatic void fail(string text);
     errors++;
@@ -288,6 +290,7 @@ module qme_ref
     link_expected.delete();
     link_early_cycle.delete();
     link_early_data.delete();
+    closed_links.delete();
     out_beats.delete();
     in_command = 0;
     for (int i = 0; i < 8; i++) begin
@@ -322,6 +325,7 @@ module qme_ref
     init_min          = INIT_CYCLES - 4;
     init_max          = INIT_CYCLES;
     silent_link_errors = 0;
+    links_lossy       = 0;
   endfunction
 
   initial begin
@@ -500,7 +504,7 @@ module qme_ref
   function automatic void expect_link(int slot, logic [15:0] address, logic [15:0] data);
     link_expect_t e;
     if (link_early_cycle.exists(int'(address))) begin
-      if (link_early_data[int'(address)] != data)
+      if (link_early_data[int'(address)] != data && !links_lossy)
         fail($sformatf("slot %0d: link[%04h] written %04h, expected %04h",
                        slot, address, link_early_data[int'(address)], data));
       if (link_early_cycle[int'(address)] > sl_last_link[slot])
@@ -524,6 +528,11 @@ module qme_ref
     int           s;
     check_link_word(word);
     links_written++;
+    if (closed_links.exists(int'(address))) begin
+      fail($sformatf("link port %0d: link[%04h] of slot %0d written after the slot's RESUME",
+                     port, address, closed_links[int'(address)]));
+      closed_links.delete(int'(address));
+    end
     if (!link_expected.exists(int'(address))) begin
       if (link_early_cycle.exists(int'(address)))
         fail($sformatf("link port %0d: two writes of link[%04h]", port, address));
@@ -533,7 +542,7 @@ module qme_ref
     end
     e = link_expected[int'(address)];
     s = e.slot;
-    if (e.data != word[15:0])
+    if (e.data != word[15:0] && !links_lossy)
       fail($sformatf("slot %0d: link[%04h] written %04h, expected %04h", s, address, word[15:0], e.data));
     link_expected.delete(int'(address));
     sl_links[s]--;
@@ -690,6 +699,18 @@ module qme_ref
     end
     if (sl_state[s] != SL_HANDED)
       fail($sformatf("RESUME of queue %03h in slot %0d before HANDOFF (state %s)", q, s, sl_state[s].name()));
+    // A link of a lost record is never written, and any other one must not come after RESUME.
+    if (links_lossy) begin
+      int owed [$];
+      foreach (link_expected[a])
+        if (link_expected[a].slot == s)
+          owed.push_back(a);
+      foreach (owed[i]) begin
+        closed_links[owed[i]] = s;
+        link_expected.delete(owed[i]);
+      end
+      sl_links[s] = 0;
+    end
     if (sl_links[s] != 0)
       fail($sformatf("RESUME of queue %03h with %0d link writes of slot %0d not yet accepted", q, sl_links[s], s));
     if (sl_last_link[s] >= longint'(cycle))

@@ -970,6 +970,7 @@ module qme_tb;
     int          id;
     logic [63:0] data;
     restart("R5: a slot reopened at once for an idle queue");
+    qm.idle_decoys = 1;
     for (int i = 0; i < SLOTS - 1; i++) begin
       q[i] = fresh_queue();
       qm.add_queue(q[i], 9'd100, 2, 1, 0);
@@ -998,6 +999,22 @@ module qme_tb;
     execute(OP_MIGRATE, {23'b0, 9'd103, 4'b0, next}, data, 1, ST_NO_SLOT);
     execute(OP_SLOT_READ, 48'd0, data);
     execute(OP_SLOT_READ, 48'(SLOTS - 1), data);
+
+    // Events of a kind their lane does not carry, naming redirecting queues,
+    // are ignored and counted. One slot of each comparator group is named.
+    for (int group = 0; group < 4; group++) begin
+      slot = 8 * group + 3 + group;
+      raw_set(0, EV_DEQUEUE, model.sl_queue[slot], 16'hEF00 + 16'(group));
+      raw_set(1, EV_MARKER, model.sl_queue[slot], model.marker_of(slot));
+      raw_set(2, EV_ENQUEUE, model.sl_queue[slot], 16'hEF10 + 16'(group));
+      raw_set(3, 4'h9, model.sl_queue[slot], 16'hEF20 + 16'(group));
+      tick();
+      raw_set(0, 4'h0, model.sl_queue[slot], 16'hEF30 + 16'(group));
+      raw_set(1, EV_FROZEN, model.sl_queue[slot], 16'hEF40 + 16'(group));
+      tick();
+    end
+    tick(8);
+    read_status(0, 0, data);
 
     // the idle queue releases, its slot reopens in the next cycle
     slot = model.slot_of(idle);
@@ -1082,16 +1099,21 @@ module qme_tb;
   // Commands, packets and protocol errors
   // ==========================================================================
   task automatic raw_event(int lane, logic [3:0] kind, logic [11:0] q, logic [15:0] cell_ptr);
+    raw_set(lane, kind, q, cell_ptr);
+    tick();
+  endtask
+
+  function automatic void raw_set(int lane, logic [3:0] kind, logic [11:0] q, logic [15:0] cell_ptr);
     qm.raw_valid[lane] = 1;
     qm.raw_kind[lane]  = kind;
     qm.raw_queue[lane] = q;
     qm.raw_cell[lane]  = cell_ptr;
-    tick();
-  endtask
+  endfunction
 
   task automatic test_config();
     logic [63:0] data;
     logic [11:0] q;
+    logic [11:0] round_queues [$];
     logic [11:0] corner [3];
     logic [8:0]  corner_node [3];
     restart("every command and packet");
@@ -1185,6 +1207,28 @@ module qme_tb;
     execute(OP_CLEAR_ERRORS, 48'h0, data, 1, ST_OK);
     settle();
 
+    // completed count of one node past 64, the first count to set bit 13 of the node word
+    step("72 migrations out of one node");
+    for (int i = 0; i < 24; i++) begin
+      round_queues.push_back(fresh_queue());
+      add_queue(round_queues[i], 9'd400, 0);
+    end
+    wait_commands();
+    for (int round = 0; round < 3; round++) begin
+      foreach (round_queues[i])
+        void'(migrate(round_queues[i], 9'd401));
+      foreach (round_queues[i])
+        wait_migration(round_queues[i]);
+      foreach (round_queues[i])
+        map_write(round_queues[i], 9'd400);
+      wait_commands();
+    end
+    execute(OP_NODE_READ, 48'd400, data);
+    if (model.node_completed[400] != 72)
+      tb_fail($sformatf("node 400 has %0d completed migrations in the model, 72 were planned",
+                        model.node_completed[400]));
+    read_status(0, 0, data);
+
     // response backpressure with migrations and lookups running
     setup_queues(24, 8);
     qm.enq_percent   = 80;
@@ -1236,6 +1280,7 @@ module qme_tb;
     lookup_list = used_queues;
     churn_list  = used_queues;
     qm.lnk_budget = 900;
+    qm.idle_decoys = 1;
     churn_on = 1;
     for (int elapsed = 0; elapsed < length; elapsed += 1000) begin
       random_knobs();
@@ -1365,6 +1410,22 @@ module qme_tb;
     core_reset(RESET_MIN_CYCLES, 1);
     churn_on = 1;
     tick(800);
+
+    // In scan mode the pin reset bypasses the synchronizer and must still
+    // close every port at once. Scan mode ends while the pin is still low.
+    step("core reset from the pin in scan mode");
+    stop_churn();
+    scan_mode = 1;
+    tick(3);
+    #(period_ns * (0.1 + 0.1 * real'(rnd() % 5)));
+    rst_n = 0;
+    #(period_ns * real'(RESET_MIN_CYCLES));
+    scan_mode = 0;
+    #(period_ns * 2.0);
+    rst_n = 1;
+    wait_ready();
+    churn_on = 1;
+    tick(800);
     settle();
     read_status(0, 0, data);
     reset_in_transfer();
@@ -1373,22 +1434,30 @@ module qme_tb;
   // Link-memory stalls (R8)
   // ==========================================================================
   // Opens four migrations whose markers stay held, so both enqueue lanes redirect every cycle.
-  task automatic redirect_load_start(logic [8:0] node_old, logic [8:0] node_new);
-    logic [11:0] q [4];
-    for (int i = 0; i < 4; i++) begin
-      q[i] = fresh_queue();
+  // Migrations opened first without enqueues push the loaded ones to higher slots.
+  logic [11:0]  load_queues [$];
+
+  task automatic redirect_load_start(logic [8:0] node_old, logic [8:0] node_new, int quiet_slots = 0);
+    logic [11:0] q [$];
+    for (int i = 0; i < quiet_slots + 4; i++) begin
+      q.push_back(fresh_queue());
       add_queue(q[i], node_old, 4);
     end
     wait_commands();
     qm.node_stalled[node_old] = 1;
     qm.hold_new_markers = 1;
     qm.deq_percent = 100;
-    for (int i = 0; i < 4; i++)
+    foreach (q[i])
       void'(migrate(q[i], node_new));
-    for (int i = 0; i < 4; i++)
+    foreach (q[i])
       wait_at_marker(q[i]);
+    load_queues.delete();
     qm.enqueue_clear();
-    qm.frozen_bias = 100;
+    for (int i = quiet_slots; i < quiet_slots + 4; i++) begin
+      load_queues.push_back(q[i]);
+      qm.enqueue_add(q[i]);
+    end
+    qm.frozen_bias = 0;
     qm.enq_percent = 100;
   endtask
 
@@ -1438,17 +1507,25 @@ module qme_tb;
       tb_fail($sformatf("one-port stall used %0d port-cycles of the budget, planned %0d",
                         link_low_worst, LINK_STALL_BUDGET));
 
-    // beyond the budget: the journal overflows, the flag sticks and an ERROR packet is sent
+    // Beyond the budget the journal overflows, the flag sticks and an ERROR
+    // packet is sent. Every slot is open, and lane 0 names slots 0 to 15 and
+    // lane 1 slots 16 to 31 in turn, so every slot loses records.
     restart("R8: stall beyond the budget");
     link_over_budget = 1;
-    redirect_load_start(9'd96, 9'd97);
+    redirect_load_start(9'd96, 9'd97, SLOTS - 4);
+    qm.enq_percent = 0;
     model.errors_allowed = 1;
     model.silent_link_errors = 1;
-    tick(20);
-    link_script(600, 2'b00);
+    model.links_lossy = 1;
+    link_script(800, 2'b00);
+    for (int i = 0; i < 800; i++) begin
+      qm.enq_force_valid[0] = 1;
+      qm.enq_force_queue[0] = model.sl_queue[i % 16];
+      qm.enq_force_valid[1] = 1;
+      qm.enq_force_queue[1] = model.sl_queue[16 + (i % 16)];
+      tick();
+    end
     wait_script();
-    tick(100);
-    qm.enq_percent = 0;
     tick(100);
     model.flags_expected[FL_OVERFLOW] = 1;
     read_status(-1, -1, data);
@@ -1457,10 +1534,28 @@ module qme_tb;
       tick();
       waited++;
     end
-    if (!error_packet_seen(ERR_OVERFLOW))
-      tb_fail("no ERROR packet for the journal overflow");
+    if (!error_packet_seen(ERR_OVERFLOW, MEM_JOURNAL, 0))
+      tb_fail("no ERROR packet for the journal overflow, naming journal0 with address 0");
     execute(OP_CLEAR_ERRORS, 48'h0, data, 1, ST_OK);
     read_status(-1, -1, data);
+
+    // Each record lost to the overflow must still be paid off in its own
+    // slot's count, or that slot never releases. The new node stays stalled,
+    // because the lost cells left holes in the holding chains.
+    step("every slot releases after the overflow");
+    qm.node_stalled[97] = 1;
+    foreach (used_queues[i])
+      qm.q_marker_hold[used_queues[i]] = 0;
+    waited = 0;
+    while ((model.open_slots() > 0 || model.dones_due() > 0) && waited < 4000) begin
+      tick();
+      waited++;
+    end
+    for (int s = 0; s < SLOTS; s++)
+      if (model.slot_open(s))
+        tb_fail($sformatf("slot %0d (queue %03h) never released after the journal overflow", s, model.sl_queue[s]));
+    if (model.dones_due() > 0)
+      tb_fail($sformatf("%0d DONE packets missing after the journal overflow", model.dones_due()));
     restart("random migrations after the link tests");
     model.errors_allowed = 0;
     model.silent_link_errors = 0;
@@ -1552,10 +1647,47 @@ module qme_tb;
   function automatic void check_error_sources(int memory);
     foreach (model.error_packets[i])
       if (model.error_packets[i][63:56] == PK_ERROR
-          && int'(model.error_packets[i][47:44]) != ((memory == 6) ? MEM_JOURNAL : memory))
+          && int'(model.error_packets[i][47:44]) != memory)
         tb_fail($sformatf("ERROR packet %016h names memory %0d, the fault is in memory %0d",
                           model.error_packets[i], model.error_packets[i][47:44], memory));
   endfunction
+
+  // Error counters as they stand, without a check.
+  task automatic error_counts(output int corrected, output int uncorrectable);
+    logic [63:0] data;
+    execute(OP_STATUS_READ, '0, data, 0, -1, '0, '0);
+    corrected     = int'(data[39:32]);
+    uncorrectable = int'(data[31:24]);
+  endtask
+
+  // Every lookup of an entry with an error is counted once, apart from the command reads.
+  task automatic lookup_errors(logic [11:0] q, int cls);
+    int     corrected [2];
+    int     uncorrectable [2];
+    longint answered;
+    int     expected;
+    tick(4);
+    error_counts(corrected[0], uncorrectable[0]);
+    answered = model.lookups_done;
+    lookup_list.delete();
+    lookup_list.push_back(q);
+    lookup_percent = 100;
+    tick(3);
+    lookup_percent = 0;
+    tick(12);
+    answered = model.lookups_done - answered;
+    if (answered == 0)
+      tb_fail($sformatf("no lookup of queue %03h was answered", q));
+    error_counts(corrected[1], uncorrectable[1]);
+    expected = corrected[0] + ((cls == 1) ? int'(answered) : 0);
+    if (corrected[1] != ((expected > 255) ? 255 : expected))
+      tb_fail($sformatf("%0d lookups of queue %03h with a corrected entry moved the corrected count from %0d to %0d",
+                        answered, q, corrected[0], corrected[1]));
+    expected = uncorrectable[0] + ((cls == 2) ? int'(answered) : 0);
+    if (uncorrectable[1] != ((expected > 255) ? 255 : expected))
+      tb_fail($sformatf("%0d lookups of queue %03h with entry class %0d moved the uncorrectable count from %0d to %0d",
+                        answered, q, cls, uncorrectable[0], uncorrectable[1]));
+  endtask
 
   task automatic memory_map(int bank);
     logic [11:0] q;
@@ -1586,12 +1718,7 @@ module qme_tb;
         model.map_fault[q] = cls;
         qm.q_node[q] = node;
         execute(OP_MAP_READ, {36'b0, q}, data);
-        lookup_list.delete();
-        lookup_list.push_back(q);
-        lookup_percent = 100;
-        tick(2);
-        lookup_percent = 0;
-        tick(12);
+        lookup_errors(q, cls);
         if (cls == 2) begin
           execute(OP_MIGRATE, {23'b0, node + 9'd1, 4'b0, q}, data, 1, ST_UNCORRECTABLE);
           uncorrectable++;
@@ -1747,34 +1874,83 @@ module qme_tb;
     settle();
   endtask
 
+  // Class of the faulty journal row when it holds two records, or one. Only
+  // the valid bits (22 and 45) and the zero bits 56:46 are known for a
+  // stuck-at fault, so a mask elsewhere gives -1.
+  function automatic int journal_class(bit two_records);
+    logic [63:0] mask;
+    logic [63:0] known;
+    logic [63:0] value;
+    int          flips;
+    mask = fault_mask[63:0];
+    if (fault_kind == 0)
+      return hsiao_class(hsiao_encode('0, 57, 7) ^ mask, 57, 7);
+    if (mask == '1)
+      return 2;
+    known = 64'h01FF_E000_0040_0000;
+    value = 64'h0000_0000_0040_0000;
+    value[45] = two_records;
+    if ((mask & ~known) != '0)
+      return -1;
+    if (fault_kind == 1)
+      flips = $countones(mask & value);
+    else
+      flips = $countones(mask & known & ~value);
+    return (flips > 2) ? -1 : flips;
+  endfunction
+
   task automatic memory_journal(int macro);
-    logic [63:0] data;
-    int          rows;
-    int          cls;
-    int          waited;
-    cls = hsiao_class(faulty(hsiao_encode('0, 57, 7), fault_mask[63:0]), 57, 7);
-    if (fault_kind != 0 && fault_mask[63:0] == '1)
-      cls = 2;
-    else if (fault_kind != 0)
-      tb_fail("journal faults of kind 1 and 2 are predicted only for a full-word mask");
+    int two;
+    int one;
+    int rows;
+    two  = journal_class(1);
+    one  = journal_class(0);
     rows = 2 * fault_row + macro;
-    $display("journal fault: journal row %0d, class %0d", rows, cls);
+    $display("journal fault: journal row %0d, class %0d with two records a row, %0d with one", rows, two, one);
+    if (two < 0 || one < 0) begin
+      tb_fail("journal fault not predictable: a stuck-at mask must stay on bits 22 and 45 to 56");
+      return;
+    end
+
+    // rows of two records, both lanes redirected in every cycle
     redirect_load_start(9'd120, 9'd121);
     link_script(rows + 40, 2'b00);
     wait_script();
     qm.enq_percent = 0;
     tick(100);
-    if (cls == 1) begin
-      expect_counts(1, 0);
-      settle();
+    if (two == 2) begin
+      journal_fatal(macro);
       return;
     end
+    expect_counts(two, 0);
+    settle();
+    if (one != 2)
+      return;
 
-    // uncorrectable row: fatal, reported with the slots, and no release until the core reset
+    // rows of one record, written from the first journal row again after a core reset
+    restart("journal rows of one record");
+    model.errors_allowed = 1;
+    redirect_load_start(9'd122, 9'd123);
+    qm.enq_percent = 0;
+    link_script(rows + 60, 2'b00);
+    for (int i = 0; i < rows + 60; i++) begin
+      qm.enq_force_valid[0] = 1;
+      qm.enq_force_queue[0] = load_queues[i % 4];
+      tick();
+    end
+    wait_script();
+    tick(100);
+    journal_fatal(macro);
+  endtask
+
+  // Uncorrectable row: fatal, reported with the slots, and no release until the core reset.
+  task automatic journal_fatal(int macro);
+    logic [63:0] data;
+    int          waited;
     model.errors_allowed = 1;
     model.silent_link_errors = 1;
     model.live_enable = 0;
-    expect_error_packet(MEM_JOURNAL, ERR_FATAL, fault_row);
+    expect_error_packet(MEM_JOURNAL + macro, ERR_FATAL, fault_row);
     check_fatal_packet();
     model.flags_expected[FL_UNCORRECTABLE] = 1;
     model.flags_expected[FL_FATAL] = 1;
@@ -1884,8 +2060,13 @@ module qme_tb;
   endtask
 
   task automatic tap_read_status(output logic [127:0] status);
-    bit          tdo;
     tap_instruction(IR_MBIST_STATUS);
+    tap_scan_status(status);
+  endtask
+
+  // Capture and shift of MBIST_STATUS, from Run-Test/Idle back to it.
+  task automatic tap_scan_status(output logic [127:0] status);
+    bit          tdo;
     status = '0;
     tap_step(1, 0, tdo);
     tap_step(0, 0, tdo);
@@ -1986,18 +2167,50 @@ module qme_tb;
     tap_logic_reset();
   endtask
 
+  // A core reset clears done in the clk domain, and its tck copy falls 2 to 3
+  // TCK later. A capture in that window must see the last request's results
+  // unchanged, and one after it all zeros. The reset falls between 0 and
+  // about 3 TCK ahead of the Capture-DR edge, moved by offset.
+  task automatic status_through_reset(logic [127:0] last, int offset);
+    logic [127:0] seen;
+    tap_instruction(IR_MBIST_STATUS);
+    fork
+      tap_scan_status(seen);
+      begin
+        #(real'(offset % 9) * 7.0 + real'(rnd() % 7) + 0.37);
+        core_reset(RESET_MIN_CYCLES, 0);
+      end
+    join
+    if (status_done(seen))
+      $display("MBIST_STATUS captured with done around a core reset, offset %0d", offset);
+    else
+      $display("MBIST_STATUS captured as zeros around a core reset, offset %0d", offset);
+    if (status_done(seen) && seen[STATUS_LENGTH-1:0] != last[STATUS_LENGTH-1:0])
+      tb_fail($sformatf("MBIST_STATUS around a core reset reads %021h, the last request left %021h",
+                        seen[STATUS_LENGTH-1:0], last[STATUS_LENGTH-1:0]));
+    if (!status_done(seen) && seen != '0)
+      tb_fail($sformatf("MBIST_STATUS around a core reset reads %021h with done = 0", seen[STATUS_LENGTH-1:0]));
+    wait_ready();
+    tap_scan_status(seen);
+    if (seen != '0)
+      tb_fail($sformatf("MBIST_STATUS reads %021h after a core reset, expected 0", seen[STATUS_LENGTH-1:0]));
+  endtask
+
   task automatic bist_fault(int macro);
     logic [127:0] status;
     logic [8:0]   mask;
     settle();
     bist_run(9'h1FF, status);
     check_bist(status, 9'h1FF, macro, fault_row);
+    status_through_reset(status, macro);
     mask = 9'(1 << macro) | 9'h0A5;
     bist_run(mask, status);
     check_bist(status, mask, macro, fault_row);
+    status_through_reset(status, macro + 3);
     mask = 9'h1FF & ~9'(1 << macro);
     bist_run(mask, status);
     check_bist(status, mask, macro, fault_row);
+    status_through_reset(status, macro + 6);
   endtask
 
   task automatic test_bist();
@@ -2013,6 +2226,7 @@ module qme_tb;
     setup_queues(8, 4);
     bist_run(9'h1FF, status);
     check_bist(status, 9'h1FF, -1, 0);
+    status_through_reset(status, 8);
 
     // map and node tables initialised again; the control plane rewrites the map
     q = used_queues[0];
@@ -2072,6 +2286,10 @@ module qme_tb;
     tap_write_ctrl(0, 9'h1FF);
     settle();
 
+    // the refused flag survives a core reset as the results do
+    step("MBIST_STATUS of a refused request through a core reset");
+    status_through_reset(status, 7);
+
     // R10: a partial mask reports exactly the macros named
     step("R10: partial mask");
     bist_run(9'h155, status);
@@ -2097,7 +2315,7 @@ module qme_tb;
     rewrite_map();
     traffic_after_bist();
 
-    // R6: core reset alone in mid-BIST stops it, clears the results, PURGE follows, no restart
+    // R6: core reset alone in mid-BIST stops it with done at 0, PURGE follows, no restart
     step("R6: core reset in mid-BIST");
     tap_logic_reset();
     tap_write_ctrl(1, 9'h1FF);
@@ -2106,8 +2324,9 @@ module qme_tb;
     model.bist_lanes = 0;
     core_reset(RESET_MIN_CYCLES, 1);
     tap_read_status(status);
-    if (status_done(status))
-      tb_fail("BIST results not cleared by the core reset");
+    if (status != '0)
+      tb_fail($sformatf("MBIST_STATUS reads %021h after a core reset stopped the run, expected 0",
+                        status[STATUS_LENGTH-1:0]));
     tap_write_ctrl(0, 9'h1FF);
     rewrite_map();
     traffic_after_bist();

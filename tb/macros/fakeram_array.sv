@@ -21,7 +21,8 @@ module fakeram_array #(
   // Planted fault
   // --------------------------------------------------------------------------
   // +fault_mem names the wrapper instance without its u_mem_ prefix, and the
-  // fault lands in the macro whose path holds that wrapper.
+  // fault lands in the macro whose path holds that wrapper. A flat netlist
+  // joins the hierarchy into one name with slashes.
   logic            fault_on;
   int              fault_row;
   logic [BITS-1:0] fault_mask;
@@ -45,7 +46,7 @@ module fakeram_array #(
     fault_kind = 0;
     path       = $sformatf("%m");
     if ($value$plusargs("fault_mem=%s", name)) begin
-      fault_on = contains(path, {"u_mem_", name, "."});
+      fault_on = contains(path, {"u_mem_", name, "."}) || contains(path, {"u_mem_", name, "/"});
     end
     if (fault_on) begin
       void'($value$plusargs("fault_addr=%d", fault_row));
