@@ -21,7 +21,7 @@ import subprocess
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from scan_shift_sim import read_netlist, write_models  # noqa: E402
+from scan_shift_sim import bench_header, read_netlist, write_netlist_models  # noqa: E402
 
 CLOCK_PERIOD_NS = 1.0
 TCK_PERIOD_NS = 20.0
@@ -60,17 +60,8 @@ def fail(message):
 # -----------------------------------------------------------------------------
 
 def write_bench(path, top, ports, dump):
-    lines = ["`timescale 1ns/1ps", "", "module bist_tap_tb;", ""]
-    for name, (direction, width) in sorted(ports.items()):
-        vector = f"[{width - 1}:0] " if width > 1 else ""
-        kind = "logic" if direction == "input" else "wire"
-        lines.append(f"  {kind} {vector}{name};")
-    lines.append("")
-    lines.append(f"  {top} dut (")
-    lines.append(",\n".join(f"    .{name}({name})" for name in sorted(ports)))
-    lines.append("  );")
+    lines = bench_header("bist_tap_tb", top, ports)
     lines += [
-        "",
         "  integer       unknown = 0;",
         "  logic         tdo_bit;",
         "  logic [3:0]   ir_out;",
@@ -340,17 +331,7 @@ def main():
     # Cell models
     os.makedirs(args.work, exist_ok=True)
     models = os.path.join(args.work, "cells.v")
-    modelled = write_models(args.cells, set(instances.values()), models)
-    macro_names = set()
-    for path in macros:
-        with open(path) as handle:
-            macro_names |= set(re.findall(r"^\s*module\s+(\w+)", handle.read(), re.M))
-    missing = set(instances.values()) - modelled - macro_names
-    if missing & connected:
-        fail(f"no model for cells {', '.join(sorted(missing & connected))}")
-    with open(models, "a") as handle:
-        for cell in sorted(missing):
-            handle.write(f"\nmodule {cell};\nendmodule\n")
+    write_netlist_models(args.cells, instances, connected, macros, models)
 
     # Testbench
     dump = os.path.abspath(args.vcd) if args.vcd else None

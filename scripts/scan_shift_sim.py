@@ -205,12 +205,30 @@ def write_models(cell_dir, netlist_cells, path):
             and f"{cell.rsplit('_', 1)[0]}_R" in modules}
 
 
+def write_netlist_models(cell_dir, instances, connected, macros, path):
+    """Models of every cell of a netlist, with empty modules for taps and fillers."""
+    modelled = write_models(cell_dir, set(instances.values()), path)
+    macro_names = set()
+    for source in macros:
+        with open(source) as handle:
+            macro_names |= set(re.findall(r"^\s*module\s+(\w+)", handle.read(), re.M))
+    missing = set(instances.values()) - modelled - macro_names
+    if missing & connected:
+        fail(f"no model for cells {', '.join(sorted(missing & connected))}")
+
+    # Taps and fillers have no pins in the netlist and get empty modules.
+    with open(path, "a") as handle:
+        for cell in sorted(missing):
+            handle.write(f"\nmodule {cell};\nendmodule\n")
+
+
 # -----------------------------------------------------------------------------
 # Testbench
 # -----------------------------------------------------------------------------
 
-def write_bench(path, top, ports, lengths, patterns, cycles):
-    lines = ["`timescale 1ns/1ps", "", "module scan_shift_tb;", ""]
+def bench_header(bench, top, ports):
+    """Opening lines of a testbench: one signal per port of top, and the dut."""
+    lines = ["`timescale 1ns/1ps", "", f"module {bench};", ""]
     for name, (direction, width) in sorted(ports.items()):
         vector = f"[{width - 1}:0] " if width > 1 else ""
         kind = "reg" if direction == "input" else "wire"
@@ -220,6 +238,11 @@ def write_bench(path, top, ports, lengths, patterns, cycles):
     lines.append(",\n".join(f"    .{name}({name})" for name in sorted(ports)))
     lines.append("  );")
     lines.append("")
+    return lines
+
+
+def write_bench(path, top, ports, lengths, patterns, cycles):
+    lines = bench_header("scan_shift_tb", top, ports)
     lines.append(f"  reg [{cycles - 1}:0] pattern [{CHAIN_COUNT}];")
     lines.append(f"  integer length [{CHAIN_COUNT}];")
     lines.append(f"  integer checked [{CHAIN_COUNT}];")
@@ -319,19 +342,7 @@ def main():
 
     os.makedirs(args.work, exist_ok=True)
     models = os.path.join(args.work, "cells.v")
-    modelled = write_models(args.cells, set(instances.values()), models)
-    macro_names = set()
-    for path in macros:
-        with open(path) as handle:
-            macro_names |= set(re.findall(r"^\s*module\s+(\w+)", handle.read(), re.M))
-    missing = set(instances.values()) - modelled - macro_names
-    if missing & connected:
-        fail(f"no model for cells {', '.join(sorted(missing & connected))}")
-
-    # Taps and fillers have no pins in the netlist and get empty modules.
-    with open(models, "a") as handle:
-        for cell in sorted(missing):
-            handle.write(f"\nmodule {cell};\nendmodule\n")
+    write_netlist_models(args.cells, instances, connected, macros, models)
 
     random.seed(args.seed)
     cycles = max(lengths.values()) + args.extra

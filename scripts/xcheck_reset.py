@@ -19,7 +19,7 @@ import subprocess
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from scan_shift_sim import read_netlist, write_models  # noqa: E402
+from scan_shift_sim import bench_header, read_netlist, write_models, write_netlist_models  # noqa: E402
 
 CONTROL_OUTPUTS = [
     "rdr_valid", "rdr_notice_valid", "lnk_valid", "map_req_ready", "map_rsp_valid",
@@ -40,17 +40,8 @@ def fail(message):
 # -----------------------------------------------------------------------------
 
 def write_bench(path, top, ports):
-    lines = ["`timescale 1ns/1ps", "", "module xcheck_tb;", ""]
-    for name, (direction, width) in sorted(ports.items()):
-        vector = f"[{width - 1}:0] " if width > 1 else ""
-        kind = "logic" if direction == "input" else "wire"
-        lines.append(f"  {kind} {vector}{name};")
-    lines.append("")
-    lines.append(f"  {top} dut (")
-    lines.append(",\n".join(f"    .{name}({name})" for name in sorted(ports)))
-    lines.append("  );")
+    lines = bench_header("xcheck_tb", top, ports)
     lines += [
-        "",
         "  integer unknown = 0;",
         "  integer cycle;",
         "",
@@ -131,10 +122,8 @@ def main():
     if args.netlist:
         if not os.path.isfile(args.netlist):
             fail(f"{args.netlist} is missing")
-        _, ports, _ = read_netlist(args.netlist, top)
-        with open(args.netlist) as handle:
-            cells = set(re.findall(r"^\s*(\w+_ASAP7_75t_(?:R|L|SL))\s", handle.read(), re.M))
-        write_models(args.cells, cells, models)
+        instances, ports, connected = read_netlist(args.netlist, top)
+        write_netlist_models(args.cells, instances, connected, macros, models)
         sources = [args.netlist]
     else:
         sources = design["files"]
