@@ -981,8 +981,10 @@ registers (queue ID, first held cell, tails, last linked cell).
 9.5 Power grid and IR drop
 --------------------------
 
-The grid has M1 and M2 rails, straps on M5 to M7, and a wide mesh on M8 and
-M9, densest over the macro row. Signals route on M1 to M7. The grid is fed
+The grid has M1 and M2 rails, straps on M5 and M6 every 2.7 um, M7 straps
+every 5.4 um and a wide mesh on M8 and M9 every 10.8 um (M9 straps 3.2 um
+wide). The mesh is uniform because the logic under the event pins draws as
+much as the macro row at the full event rate. Signals route on M1 to M7. The grid is fed
 from bumps on a 50 um grid, VDD and VSS in a checkerboard. On the first die
 that is 6 columns by 3 rows, 9 bumps of each supply, and each bump is
 modelled as its 16 um pad on the M9 straps rather than as one point.

@@ -19,37 +19,18 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
 # M5 and M6 at half the platform's pitch: the rails' drop to the nearest
-# strap and its via stack set the local hot spots at the ECC decoders.
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7  -offset 0.300
+# strap and its via stack set the local hot spots at the ECC decoders. M5 is
+# 0.216 um wide, the next legal width, which took the placed trial's worst
+# drop from 3.0% to 2.45%.
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7  -offset 0.513
 
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 3.8   -pitch 10.8 -offset 2.0
-
-# The M8 mesh is twice as dense over the macro row, which draws most of the
-# power: a second set of straps falls between the first inside that band.
-set m8_pitch 21.6
-set m8_offset 2.0
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set core_box [$block getCoreArea]
-set core_bottom [expr {[$core_box yMin] / double($dbu)}]
-set band_bottom 1e9
-set band_top -1e9
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} { continue }
-  set box [$inst getBBox]
-  set band_bottom [expr {min($band_bottom, [$box yMin] / double($dbu))}]
-  set band_top    [expr {max($band_top,    [$box yMax] / double($dbu))}]
-}
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch $m8_pitch -offset $m8_offset
-if {$band_top > $band_bottom} {
-  set first [expr {int(ceil(($band_bottom - $core_bottom - $m8_offset - $m8_pitch / 2) / $m8_pitch))}]
-  set offset [expr {$m8_offset + $m8_pitch / 2 + $first * $m8_pitch}]
-  set count [expr {int(floor(($band_top - $core_bottom - $offset - 5.4) / $m8_pitch)) + 1}]
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch $m8_pitch \
-    -offset $offset -number_of_straps $count
-}
+# M7 to M9 at the density that the macro row needs, over the whole core: at
+# the bench's event rate the logic draws as much as the macros. M9 straps are
+# 3.2 um wide, because the thin top layer spreads each bump's current.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4  -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 3.8   -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 3.2   -spacing 2.2   -pitch 10.8 -offset 2.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -65,6 +46,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ----------------------------------------------------------------------------
 # The fakerams' supply rails run on M4 across each macro and are met by the
 # core grid's M5 straps. The halo keeps the grid clear of the pin edge.
+set block [ord::get_db_block]
 set masters {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { lappend masters [[$inst getMaster] getName] }
