@@ -21,7 +21,8 @@ RESULTS   = $(WORK_HOME)/results/asap7/qme/$(FLOW_VARIANT)
 REPORTS   = $(WORK_HOME)/reports/asap7/qme/$(FLOW_VARIANT)
 FLOORPLAN = $(WORK_HOME)/floorplan/$(FLOW_VARIANT)
 
-.PHONY: all synth floorplan place cts route final plan ir congestion snapshot triage check-floorplan model bench early xcheck ci clean-flow
+.PHONY: all synth floorplan place cts route final views handoff plan ir congestion snapshot triage check-floorplan model bench early xcheck ci clean-flow \
+        scan-final xcheck-final bist-final vt-final check-final ir-bist own-final signoff
 
 all: place
 
@@ -52,6 +53,62 @@ route: cts
 
 final: route
 	$(ORFS) finish
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Each corner's timing view is written in a session of its own, because with
+# both corners loaded the fast view takes the slow clock-to-output delays.
+HANDOFF = build/handoff
+
+views: final
+	$(ORFS) do-generate_abstract CORNERS=slow
+	$(ORFS) do-generate_abstract CORNERS=fast
+
+handoff: views
+	mkdir -p $(HANDOFF)
+	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.odb $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(HANDOFF)/
+	cp $(RESULTS)/qme.lef $(RESULTS)/qme_slow.lib $(RESULTS)/qme_fast.lib $(HANDOFF)/
+	cp $(RESULTS)/scan_chains.txt flow/sdc/func.sdc flow/sdc/shift.sdc flow/sdc/bist.sdc $(HANDOFF)/
+
+# ----------------------------------------------------------------------------
+# Own checks of the final netlist and database
+# ----------------------------------------------------------------------------
+scan-final:
+	$(PYTHON) scripts/scan_shift_sim.py --netlist $(RESULTS)/6_final.v --chains $(RESULTS)/scan_chains.txt \
+	  --work build/own/scan
+
+xcheck-final:
+	$(PYTHON) scripts/xcheck_reset.py --netlist $(RESULTS)/6_final.v --work build/own/xcheck
+
+bist-final:
+	$(PYTHON) scripts/bist_tap_sim.py --netlist $(RESULTS)/6_final.v --work build/own/bist \
+	  --vcd build/own/bist/bist.vcd
+
+vt-final:
+	openroad -python -exit scripts/vt_mix.py $(RESULTS)/6_final.odb
+
+check-final:
+	$(MAKE) --no-print-directory check-floorplan STAGE=6_final
+
+ir-bist: bist-final
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ir.tcl RUN_LOG_NAME_STEM=ir_bist \
+	  QME_IR_DB=$(RESULTS)/6_final.odb QME_IR_SPEF=$(RESULTS)/6_final.spef \
+	  QME_IR_VCD=$(CURDIR)/build/own/bist/bist.vcd QME_IR_SCOPE=bist_tap_tb/dut \
+	  QME_IR_SDC=$(CURDIR)/flow/sdc/bist.sdc QME_IR_OUT=$(REPORTS)/ir_bist
+
+# Every own check runs, and the target fails at the end if any of them failed.
+OWN_CHECKS = scan-final xcheck-final vt-final check-final ir-bist
+
+own-final:
+	@failed=""; for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
+
+signoff: handoff
+	@status=0; $(MAKE) --no-print-directory own-final || status=1; \
+	signoff run signoff/qme.toml -D variant=$(FLOW_VARIANT) || status=1; exit $$status
 
 # ----------------------------------------------------------------------------
 # Analysis of the placed database
@@ -91,7 +148,7 @@ model:
 	$(MAKE) -C model
 
 bench:
-	signoff run signoff/qme.toml --only lock,design,bench,mutants --out build/signoff-bench
+	signoff run signoff/qme.toml --only lock,design,bench,mutants,coverage --out build/signoff-bench
 
 clean-flow:
 	rm -rf $(WORK_HOME)/results/asap7/qme/$(FLOW_VARIANT) $(WORK_HOME)/logs/asap7/qme/$(FLOW_VARIANT) \
@@ -101,7 +158,7 @@ clean-flow:
 # Continuous integration
 # ----------------------------------------------------------------------------
 early:
-	signoff run signoff/qme.toml --early $(RESULTS)/3_place.odb
+	signoff run signoff/qme.toml -D variant=$(FLOW_VARIANT) --early $(RESULTS)/3_place.odb
 
 xcheck:
 	$(PYTHON) scripts/xcheck_reset.py --rtl --work build/xcheck/rtl

@@ -13,23 +13,38 @@ file mkdir $::env(QME_IR_OUT)
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 foreach lib [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] { read_liberty $lib }
 read_db $::env(QME_IR_DB)
-read_sdc $::env(QME_ROOT)/flow/sdc/func.sdc
+set sdc [expr {[info exists ::env(QME_IR_SDC)] ? $::env(QME_IR_SDC) : "$::env(QME_ROOT)/flow/sdc/func.sdc"}]
+set ::clock_tree_built [expr {[llength [get_cells -quiet -hierarchical clkbuf_*]] > 0}]
+read_sdc $sdc
 source $::env(QME_ROOT)/flow/layer_rc.tcl
 source $::env(QME_ROOT)/flow/supply_rc.tcl
-estimate_parasitics -placement
+if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
+if {[info exists ::env(QME_IR_SPEF)]} {
+  read_spef $::env(QME_IR_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # ----------------------------------------------------------------------------
 # Workload power
 # ----------------------------------------------------------------------------
-# Until the bench's workload gives activity, every input toggles at 0.2 of
-# the clock rate, which is the full event rate with all slots open, and the
-# timer propagates it. A global activity crashes this build's power report.
-# The macros take the figures of the limits file.
-set activity 0.2
-if {[llength [get_cells -quiet -hierarchical clkbuf_*]] == 0} {
-  set_clock_transition 30 [all_clocks]
+# With a VCD from a simulation of the netlist, its activity gives the power.
+# Without one, every input toggles at 0.2 of the clock rate, which is the
+# full event rate with all slots open, and the figures are estimates. A
+# global activity crashes this build's power report. The macros take the
+# figures of the limits file.
+if {[info exists ::env(QME_IR_VCD)]} {
+  if {![file exists $::env(QME_IR_VCD)]} { error "ir: $::env(QME_IR_VCD) is missing" }
+  read_vcd -scope $::env(QME_IR_SCOPE) $::env(QME_IR_VCD)
+  set basis "activity of [file tail $::env(QME_IR_VCD)]"
+} else {
+  set activity 0.2
+  if {!$::clock_tree_built} {
+    set_clock_transition 30 [all_clocks]
+  }
+  set_power_activity -input -activity $activity -duty 0.5
+  set basis "estimate, input activity $activity"
 }
-set_power_activity -input -activity $activity -duty 0.5
 
 set limits [open $::env(QME_ROOT)/signoff/qme.limits.toml]
 set macro_mw {}
@@ -67,7 +82,8 @@ close $report
 # Drop per rail
 # ----------------------------------------------------------------------------
 set out [open $::env(QME_IR_OUT)/ir_summary.txt w]
-puts $out [format "cells %.2f mW (activity %.2f), macros %.2f mW" [expr {$cells_w * 1e3}] $activity [expr {$macro_total * 1e3}]]
+set over {}
+puts $out [format "cells %.2f mW (%s), macros %.2f mW" [expr {$cells_w * 1e3}] $basis [expr {$macro_total * 1e3}]]
 set_pdnsim_net_voltage -net VDD -voltage 0.7
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 foreach net {VDD VSS} {
@@ -91,6 +107,8 @@ foreach net {VDD VSS} {
   set percent [expr {100.0 * $worst / 0.7}]
   puts $out [format "%s drop %.1f mV, %.2f%% of 0.7 V, limit %.1f%%: %s at %s" $net [expr {$worst * 1e3}] \
     $percent $limit_pct [expr {$percent <= $limit_pct ? "within" : "over"}] $where]
+  if {$percent > $limit_pct} { lappend over $net }
 }
 close $out
 puts [exec cat $::env(QME_IR_OUT)/ir_summary.txt]
+if {[llength $over] > 0} { error "ir: drop over the limit on $over" }

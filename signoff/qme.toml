@@ -6,10 +6,14 @@ include = ["signoff/qme.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 patience = 4
 
+# The flow variant whose results are judged (-D variant=NAME)
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/qme/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/qme/base/6_final.odb"
-gds   = "build/flow/results/asap7/qme/base/6_final.gds"
+synth = "build/flow/results/asap7/qme/$variant/1_2_yosys.v"
+odb   = "build/flow/results/asap7/qme/$variant/6_final.odb"
+gds   = "build/flow/results/asap7/qme/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
