@@ -42,6 +42,6 @@ Result so far (``make route FLOW_VARIANT=r4``, RTL copy of 13996d1, 8
 threads): detailed routing passed the point where r03 and r2 stopped, with
 no DRT-0255, reporting ``Completing 30% with 7218 violations`` in iteration
 0. At the end of this landing its log had reached ``[INFO DRT-0195] Start 1st optimization iteration.``: iteration 0
-ended without DRT-0255 and the repair iterations began. The run ended with
-the session. Its later iterations, the
-DRC count and timing after routing are not known.
+ended without DRT-0255 and the repair iterations began. The run was
+stopped there. Its later iterations, the DRC count and timing after
+routing are not known.
