@@ -33,6 +33,9 @@ module drain_unit
   input  logic [SLOTS-1:0][NODE_W-1:0]           slot_old_node,
   input  logic [SLOTS-1:0][NODE_W-1:0]           slot_new_node,
   input  logic [SLOTS-1:0]                       chain_redirected,
+  input  logic [SLOTS-1:0][1:0]                  chain_records,
+  input  logic [ENQ_LANES-1:0][SLOTS-1:0]        chain_first,
+  input  logic [ENQ_LANES-1:0][CELL_W-1:0]       chain_cell,
 
   // freeze stage
   output logic [SLOTS-1:0]                       frozen_accept,
@@ -220,8 +223,14 @@ module drain_unit
   assign frozen_tail_load   = r3_frozen_tail;
   assign frozen_tail_cell   = r3_cell;
 
-  // link-write count increments that the splice unit has not yet taken
-  assign chain_pending = chain_redirected | (r3_frozen_tail_any & slot_held);
+  // Link-write count increments that the splice unit has not yet taken. A
+  // first held cell without a splice write (empty queue, or frozen at the
+  // marker) owes nothing, so it does not hold back the release.
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      chain_pending[s] = (|chain_records[s]) | splice_start[s];
+    end
+  end
 
   // ==========================================================================
   // Release
@@ -243,6 +252,7 @@ module drain_unit
   logic               release_busy_q;
   logic               release_go;
   logic [SLOTS-1:0]   head_from_chain_now;
+  logic [SLOTS-1:0]   first_now;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
@@ -312,6 +322,10 @@ module drain_unit
 
   assign head_from_chain_now = head_from_chain_q | r3_head_from_chain | head_from_chain;
 
+  // A first held cell in this freeze stage is not yet in the slot's
+  // registers, so a release taken in the same cycle reads it here.
+  assign first_now = chain_first[0] | chain_first[1];
+
   always_comb begin
     field_queue    = '0;
     field_old_node = '0;
@@ -321,9 +335,15 @@ module drain_unit
       field_queue    = field_queue    | ({QUEUE_W{candidate_onehot[s]}} & slot_queue[s]);
       field_old_node = field_old_node | ({NODE_W{candidate_onehot[s]}}  & slot_old_node[s]);
       field_new_node = field_new_node | ({NODE_W{candidate_onehot[s]}}  & slot_new_node[s]);
-      field_first    = field_first    | ({CELL_W{candidate_onehot[s]}}  & slot_first[s]);
+      if (chain_first[0][s]) begin
+        field_first  = field_first    | ({CELL_W{candidate_onehot[s]}}  & chain_cell[0]);
+      end else if (chain_first[1][s]) begin
+        field_first  = field_first    | ({CELL_W{candidate_onehot[s]}}  & chain_cell[1]);
+      end else begin
+        field_first  = field_first    | ({CELL_W{candidate_onehot[s]}}  & slot_first[s]);
+      end
     end
-    field_held = |(candidate_onehot & slot_held);
+    field_held = |(candidate_onehot & (slot_held | first_now));
     field_head = |(candidate_onehot & head_from_chain_now);
   end
 
