@@ -186,6 +186,8 @@ module qme_ref
   int           drained_count;
   int           done_cycles_max;
   int           done_cycles_count;
+  int           done_port_cycles [logic [11:0]];
+  bit           done_isolated    [logic [11:0]];
 
   // ==========================================================================
   // Lookups
@@ -343,6 +345,8 @@ module qme_ref
     drained_count = 0;
     done_cycles_max   = 0;
     done_cycles_count = 0;
+    done_port_cycles.delete();
+    done_isolated.delete();
     purge_expected = 0;
     purge_seen     = 0;
     purged         = 0;
@@ -1080,6 +1084,8 @@ module qme_ref
                          first[11:0], first[47:40], dones[index].port_cycles));
         if (int'(first[47:40]) > done_cycles_max)
           done_cycles_max = int'(first[47:40]);
+        done_port_cycles[first[11:0]] = dones[index].port_cycles;
+        done_isolated[first[11:0]]    = !dones[index].shared;
         if (beats != 1)
           fail("DONE packet with more than one beat");
         dones.delete(index);

@@ -238,7 +238,7 @@ module qme_tb;
   int           cfg_out_percent;
   bit           cfg_out_stop;
 
-  always @(negedge clk) begin
+  task automatic drive_config();
     if (beat_data.size() > 0 && clocks_running) begin
       cfg_in_valid = 1;
       cfg_in_data  = beat_data[0];
@@ -249,7 +249,7 @@ module qme_tb;
       cfg_in_last  = 0;
     end
     cfg_out_ready = !cfg_out_stop && int'(rnd() % 100) < cfg_out_percent;
-  end
+  endtask
 
   always @(posedge clk)
     if (cfg_in_valid && cfg_in_ready && beat_data.size() > 0) begin
@@ -344,7 +344,7 @@ module qme_tb;
   always @(posedge clk)
     lookup_taken = map_req_valid && map_req_ready;
 
-  always @(negedge clk) begin
+  task automatic drive_lookup();
     int s;
     if (!(map_req_valid && !lookup_taken)) begin
       map_req_valid = 0;
@@ -359,7 +359,7 @@ module qme_tb;
         end
       end
     end
-  end
+  endtask
 
   // ==========================================================================
   // Migration churn
@@ -370,7 +370,7 @@ module qme_tb;
   logic [11:0]  churn_list [$];
   longint       migrations_sent;
 
-  always @(negedge clk) begin
+  task automatic drive_churn();
     logic [11:0] q;
     logic [8:0]  node;
     if (churn_on && beat_data.size() == 0 && model.ready_for_migrate()
@@ -387,6 +387,15 @@ module qme_tb;
           break;
         end
       end
+  endtask
+
+  // Stimulus drivers share rng and beat_data, so they run in one process in
+  // a fixed order. Separate processes on one edge run in an order that the
+  // simulator chooses, which differs between builds.
+  always @(negedge clk) begin
+    drive_config();
+    drive_lookup();
+    drive_churn();
   end
 
   // ==========================================================================
@@ -1082,6 +1091,99 @@ module qme_tb;
     settle();
   endtask
 
+  // First held cell in the cycle of the HANDOFF
+  logic [11:0]  first_held_queue;
+  bit           first_held_watch;
+  bit           redirect_word_before;
+  int           first_held_aligned;
+
+  always @(posedge clk) begin
+    if (first_held_watch && rdr_notice_valid && rdr_notice_kind == NT_HANDOFF
+        && rdr_notice_queue == first_held_queue && redirect_word_before)
+      first_held_aligned++;
+    redirect_word_before = |(rdr_valid & rdr_redirect);
+  end
+
+  // One enqueue of a migrating queue, lead cycles ahead of the FROZEN_EMPTY
+  // (empty queue) or of the MARKER (one cell, frozen tail M(s)). At lead 1
+  // the first held cell is redirected in the freeze stage of the HANDOFF
+  // cycle, and its verdict word is the one just before the HANDOFF.
+  task automatic first_held_case(bit empty, int lane, int lead, logic [8:0] node_a, logic [8:0] node_b);
+    logic [11:0] q;
+    int          waited;
+    string       trigger;
+    trigger = empty ? string'("FROZEN_EMPTY") : string'("MARKER");
+    q = fresh_queue();
+    add_queue(q, node_a, empty ? 0 : 1);
+    wait_commands();
+    tick(30);
+    first_held_queue = q;
+    void'(migrate(q, node_b));
+
+    if (empty) begin
+      waited = 0;
+      while (qm.queue_idle(q)) begin
+        tick();
+        waited++;
+        if (waited > 200) begin
+          tb_fail($sformatf("first held cell: no FREEZE of queue %03h", q));
+          return;
+        end
+      end
+      tick(qm.report_delay_min - lead);
+      qm.enq_force_valid[lane] = 1;
+      qm.enq_force_queue[lane] = q;
+    end else begin
+      wait_at_marker(q);
+      if (lead > 0) begin
+        qm.enq_force_valid[lane] = 1;
+        qm.enq_force_queue[lane] = q;
+        tick(lead);
+        release_marker(q, 0);
+      end else begin
+        release_marker(q, 0);
+        tick(-lead);
+        qm.enq_force_valid[lane] = 1;
+        qm.enq_force_queue[lane] = q;
+      end
+    end
+
+    wait_migration(q);
+    tick(30);
+    if (!model.done_port_cycles.exists(q))
+      tb_fail($sformatf("first held cell: no DONE of queue %03h", q));
+    else if (!model.done_isolated[q])
+      tb_fail($sformatf("first held cell: migration of queue %03h overlapped other work", q));
+    else if (model.done_port_cycles[q] > ENGINE_CYCLES_MAX)
+      tb_fail($sformatf("first held cell (%s, lane %0d, lead %0d): the ports show %0d engine cycles, limit %0d",
+                        trigger, lane, lead, model.done_port_cycles[q], ENGINE_CYCLES_MAX));
+  endtask
+
+  task automatic review_first_held();
+    int hits;
+    restart("first held cell redirected in the cycle of the HANDOFF");
+    qm.report_delay_min = 4;
+    qm.report_delay_max = 4;
+    qm.marker_delay_min = 0;
+    qm.marker_delay_max = 0;
+    qm.deq_percent      = 100;
+    qm.node_stalled[310] = 1;
+    qm.hold_new_markers = 1;
+    first_held_watch = 1;
+    for (int empty = 1; empty >= 0; empty--)
+      for (int lane = 0; lane < 2; lane++) begin
+        hits = first_held_aligned;
+        for (int lead = -1; lead <= 3; lead++)
+          first_held_case(empty, lane, lead, 9'd310, 9'd311);
+        if (first_held_aligned == hits)
+          tb_fail($sformatf("first held cell: no HANDOFF right after the redirect (%s, lane %0d)",
+                            empty ? string'("FROZEN_EMPTY") : string'("MARKER"), lane));
+      end
+    first_held_watch = 0;
+    qm.hold_new_markers = 0;
+    settle();
+  endtask
+
   task automatic test_review();
     review_r1();
     review_r2();
@@ -1090,6 +1192,7 @@ module qme_tb;
     review_r5();
     review_statuses();
     review_same_cycle();
+    review_first_held();
     if (frozen_marker_same_cycle == 0)
       tb_fail("no FROZEN and MARKER of one queue were driven in one cycle");
     if (markers_both_lanes == 0)
@@ -2440,6 +2543,8 @@ module qme_tb;
     frozen_marker_same_cycle = 0;
     frozen_with_full_enqueue = 0;
     markers_both_lanes       = 0;
+    first_held_watch         = 0;
+    first_held_aligned       = 0;
     measuring    = 0;
     bist_ports_closed = 0;
     lane_events_accepted = 0;
