@@ -21,7 +21,7 @@ RESULTS   = $(WORK_HOME)/results/asap7/qme/$(FLOW_VARIANT)
 REPORTS   = $(WORK_HOME)/reports/asap7/qme/$(FLOW_VARIANT)
 FLOORPLAN = $(WORK_HOME)/floorplan/$(FLOW_VARIANT)
 
-.PHONY: all synth floorplan place cts route final views handoff plan ir congestion snapshot triage check-floorplan model bench early xcheck ci clean-flow \
+.PHONY: all synth floorplan place cts route final eco views handoff plan ir congestion picture snapshot triage check-floorplan model bench early xcheck ci clean-flow \
         scan-final xcheck-final bist-final vt-final check-final ir-bist own-final signoff
 
 all: place
@@ -55,47 +55,69 @@ final: route
 	$(ORFS) finish
 
 # ----------------------------------------------------------------------------
+# ECO on the routed database
+# ----------------------------------------------------------------------------
+# The ECO writes the fill stage of a variant of its own, whose final report
+# and GDS then run as usual.
+ECO_VARIANT    = $(FLOW_VARIANT)_eco
+SIGNED         = $(WORK_HOME)/results/asap7/qme/$(ECO_VARIANT)
+SIGNED_REPORTS = $(WORK_HOME)/reports/asap7/qme/$(ECO_VARIANT)
+ORFS_ECO       = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
+                 DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+                 WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(ECO_VARIANT) QME_FLOORPLAN_DIR=$(FLOORPLAN) \
+                 NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
+
+eco: final
+	mkdir -p $(SIGNED)
+	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(RESULTS)/scan_chains.txt $(RESULTS)/5_route.sdc $(SIGNED)/
+	cp $(RESULTS)/5_route.sdc $(SIGNED)/6_1_fill.sdc
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_shift_hold.tcl RUN_LOG_NAME_STEM=eco QME_ECO_SOURCE=$(RESULTS)
+	$(ORFS_ECO) do-6_final.sdc do-6_report do-gds
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 # Each corner's timing view is written in a session of its own, because with
 # both corners loaded the fast view takes the slow clock-to-output delays.
+# Hand-off, own checks and sign-off take the ECO variant.
 HANDOFF = build/handoff
 
-views: final
-	$(ORFS) do-generate_abstract CORNERS=slow
-	$(ORFS) do-generate_abstract CORNERS=fast
+views: eco
+	$(ORFS_ECO) do-generate_abstract CORNERS=slow
+	$(ORFS_ECO) do-generate_abstract CORNERS=fast
 
 handoff: views
 	mkdir -p $(HANDOFF)
-	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.odb $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(HANDOFF)/
-	cp $(RESULTS)/qme.lef $(RESULTS)/qme_slow.lib $(RESULTS)/qme_fast.lib $(HANDOFF)/
-	cp $(RESULTS)/scan_chains.txt flow/sdc/func.sdc flow/sdc/shift.sdc flow/sdc/bist.sdc $(HANDOFF)/
+	cp $(SIGNED)/6_final.gds $(SIGNED)/6_final.odb $(SIGNED)/6_final.v $(SIGNED)/6_final.spef $(HANDOFF)/
+	cp $(SIGNED)/qme.lef $(SIGNED)/qme_slow.lib $(SIGNED)/qme_fast.lib $(HANDOFF)/
+	cp $(SIGNED)/scan_chains.txt flow/sdc/func.sdc flow/sdc/shift.sdc flow/sdc/bist.sdc $(HANDOFF)/
 
 # ----------------------------------------------------------------------------
 # Own checks of the final netlist and database
 # ----------------------------------------------------------------------------
 scan-final:
-	$(PYTHON) scripts/scan_shift_sim.py --netlist $(RESULTS)/6_final.v --chains $(RESULTS)/scan_chains.txt \
+	$(PYTHON) scripts/scan_shift_sim.py --netlist $(SIGNED)/6_final.v --chains $(SIGNED)/scan_chains.txt \
 	  --work build/own/scan
 
 xcheck-final:
-	$(PYTHON) scripts/xcheck_reset.py --netlist $(RESULTS)/6_final.v --work build/own/xcheck
+	$(PYTHON) scripts/xcheck_reset.py --netlist $(SIGNED)/6_final.v --work build/own/xcheck
 
 bist-final:
-	$(PYTHON) scripts/bist_tap_sim.py --netlist $(RESULTS)/6_final.v --work build/own/bist \
+	$(PYTHON) scripts/bist_tap_sim.py --netlist $(SIGNED)/6_final.v --work build/own/bist \
 	  --vcd build/own/bist/bist.vcd
 
 vt-final:
-	openroad -python -exit scripts/vt_mix.py $(RESULTS)/6_final.odb
+	openroad -python -exit scripts/vt_mix.py $(SIGNED)/6_final.odb
 
 check-final:
-	$(MAKE) --no-print-directory check-floorplan STAGE=6_final
+	openroad -python -exit scripts/check_floorplan.py $(RESULTS)/2_floorplan.odb $(SIGNED)/6_final.odb \
+	  $(FLOORPLAN)/floorplan.json flow/config.mk $(SIGNED)/scan_chains.txt $(SIGNED_REPORTS)/floorplan_check.json
 
 ir-bist: bist-final
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ir.tcl RUN_LOG_NAME_STEM=ir_bist \
-	  QME_IR_DB=$(RESULTS)/6_final.odb QME_IR_SPEF=$(RESULTS)/6_final.spef \
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/ir.tcl RUN_LOG_NAME_STEM=ir_bist \
+	  QME_IR_DB=$(SIGNED)/6_final.odb QME_IR_SPEF=$(SIGNED)/6_final.spef \
 	  QME_IR_VCD=$(CURDIR)/build/own/bist/bist.vcd QME_IR_SCOPE=bist_tap_tb/dut \
-	  QME_IR_SDC=$(CURDIR)/flow/sdc/bist.sdc QME_IR_OUT=$(REPORTS)/ir_bist
+	  QME_IR_SDC=$(CURDIR)/flow/sdc/bist.sdc QME_IR_OUT=$(SIGNED_REPORTS)/ir_bist
 
 # Every own check runs, and the target fails at the end if any of them failed.
 OWN_CHECKS = scan-final xcheck-final vt-final check-final ir-bist
@@ -108,7 +130,7 @@ own-final:
 
 signoff: handoff
 	@status=0; $(MAKE) --no-print-directory own-final || status=1; \
-	signoff run signoff/qme.toml -D variant=$(FLOW_VARIANT) || status=1; exit $$status
+	signoff run signoff/qme.toml -D variant=$(ECO_VARIANT) || status=1; exit $$status
 
 # ----------------------------------------------------------------------------
 # Analysis of the placed database
@@ -122,6 +144,9 @@ ir:
 congestion:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/congestion.tcl RUN_LOG_NAME_STEM=congestion \
 	  QME_GRT_DB=$(RESULTS)/$(STAGE).odb QME_GRT_OUT=$(REPORTS)/congestion
+
+picture:
+	$(PYTHON_EXE) flow/gds_picture.py $(RESULTS)/6_final.gds $(REPORTS)/6_final.png
 
 snapshot:
 	openroad -python -exit flow/snapshot.py dump $(RESULTS)/$(STAGE).odb $(REPORTS)/$(STAGE).json

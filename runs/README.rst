@@ -9,7 +9,7 @@ Runs
 Each run that decided something has a record in this folder. The table
 gives, for each, the stage reached and its worst figures at SS (setup, func
 mode) and at FF (hold, worst mode), with the area of the cells and macros
-(synthesis for r01, detailed placement otherwise).
+(synthesis for r01, global route from r05 on, detailed placement otherwise).
 
 ====  ============================  ============  ==========  =============  ==========  ========  =====  =============
 Run   Commit                        Stage         WNS (ps)    TNS (ps)       Hold (ps)   Overflow  DRC    Area (um2)
@@ -17,9 +17,17 @@ Run   Commit                        Stage         WNS (ps)    TNS (ps)       Hol
 r01   888f7e8 (SLOTS 64 and 32)     synthesis     not timed   not timed      not timed   none      none   17,100
 r02   copy before 888f7e8           4_cts         -2.6        -5.0           -19.2       0         none   17,700
 r03   13996d1                       5_1_grt       -2.3        -7.1           +9.0        0         none   18,110
-r04   13996d1, pins off M5 tracks   5_2_route     running
+r04   13996d1, pins off M5 tracks   5_2_route     stopped     in iteration 1
+r05   cea2dee                       5_2_route     -0.02       -0.02          +3.1        0         see rec  19,219
+r06   c95c15d, grid of r06          5_2_route     +0.11       0.00           +8.1        0         see rec  19,145
+r07   337eb9c                       5_2_route     +4.6        0.00           +3.8        0         running  19,332
 ====  ============================  ============  ==========  =============  ==========  ========  =====  =============
 
+For r05 and r06 the figures are the flow's own after the clock tree and at
+global route; for r07 they are from ``make triage`` at global route, and its
+hold miss in shift mode is given in its record.
+
 Records: ``r01-first-synthesis.rst``, ``r02-placed-trial.rst``,
-``r03-route-attempt.rst``, ``r04-pin-access.rst``. The macros take 9,130 um2
+``r03-route-attempt.rst``, ``r04-pin-access.rst``, ``r05-first-route.rst``,
+``r07-frozen-rtl.rst`` (with r06). The macros take 9,130 um2
 of each area.

@@ -1,0 +1,70 @@
+.. ===========================================================================
+.. r07-frozen-rtl.rst : full flow of the frozen RTL on the denser grid
+.. ===========================================================================
+
+===============================================
+r06 and r07: Frozen RTL on the grid of c95c15d
+===============================================
+
+Run r06 took the RTL of cea2dee through the grid of c95c15d (M5 straps
+0.216 um wide, M7 every 5.4 um, a uniform M8/M9 mesh with 3.2 um M9). It
+met timing at global route (``worst slack max 0.11``, no overflow) and was
+stopped in detailed routing when a bench run found the release fault fixed
+in 337eb9c, so that the router could serve the frozen RTL.
+
+Run r07 is the same flow at 337eb9c (``make floorplan``, ``make cts``, then
+``grt`` and ``finish`` of the flow at 4 and 8 threads). Synthesis gave
+66,826 cells with the nine macros. Scan stitching made 16 chains of 621 or
+622 flops (0.16%) with one lockup latch, in chain 9 where it leaves the TAP
+data registers for the ``clk`` tree:
+
+.. code-block:: text
+
+   Scan flip-flops         9951
+     domain clk             9825
+     domain tck_dr          126
+   Chain lengths           621 to 622
+   Lockup latches          1
+     chain  9 before  126  tck_dr to clk  scan_lockup_9_126
+
+Global routing had no overflow (M2 35%, M3 41%, M7 4.8%), and the flow's
+own repair left setup at +0.73 ps with 306 hold buffers. ``make triage
+STAGE=5_1_grt`` at SS (setup, hold) and FF (hold) gave:
+
+======  =================  ========  ========
+Mode    Setup WNS (ps)     Hold SS   Hold FF
+======  =================  ========  ========
+func    +4.6               +13.2     +3.8
+shift   +161.6             -42.0     -40.8
+bist    +4.6               +13.2     +4.3
+======  =================  ========  ========
+
+The worst setup paths run from ``lnk_ready`` into the per-slot link counts
+of the splice unit (12 to 15 levels). The shift-mode hold misses are two
+endpoints:
+
+.. code-block:: text
+
+   u_tap_regs/idcode_shift[11]$_SDFFE_PP0P_/SI   -40.81 (VIOLATED)   from scan_in[9]
+   u_tap_regs/u_sync_done/capture$_DFF_PN0_/D     -14.82 (VIOLATED)
+
+Cause: the flow times the chains with ``scan_mode`` at 0, where
+``clock_mux`` passes ``tck``, so the paths into the TAP data registers are
+never seen on ``clk`` as they are in shift mode, and get no hold repair.
+Fix: ``make eco`` runs ``flow/eco_shift_hold.tcl`` on the routed database,
+a hold repair in the shift mode's constraints with incremental routing,
+written as the variant r07_eco. The Vt mix after global routing is 16.8%
+SLVT (``VT MIX PASS SLVT 16.8% of 72712 cells``).
+
+Detailed routing, 8 threads, 29 to 32 GB:
+
+==========  ==========  =========
+Iteration   Violations  Elapsed
+==========  ==========  =========
+0           36,973      22 min
+1           9,338       27 min
+2           running
+==========  ==========  =========
+
+Not known at this point: the routed DRC count, routed timing, the ECO's
+result and the sign-off run.

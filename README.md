@@ -21,46 +21,50 @@ banks, command unit and node table in the east.
 
 ## Status
 
-**Not signed off.** The design is synthesized, placed and clock-tree built
-at full size. Detailed routing of run r03 stopped on pin access at two macro
-edges; with the macros moved so that no M5 track crosses their pins, run r04
-passed that point and was still routing at this landing (runs/r04). There
-is no routed database, GDS or sign-off run yet.
+**Not signed off.** The RTL is frozen at commit 337eb9c; any later RTL change
+needs a reason from a report, a review or a failing test, named in its
+commit. The full flow of that RTL (run r07) was placed, clock-tree built and
+globally routed with no overflow and was in detailed routing at this
+landing, so there is no routed database, GDS or full sign-off run yet.
 Open items stand in [signoff/pending](signoff/pending) with their figures.
-The RTL is not frozen.
 
 The project needs the installed `signoff` command as its sign-off; only its
 verdict SIGNOFF PASS counts as signed off. The project's own scripts cover
 what it does not measure: scan shift through all 16 chains
 (`scripts/scan_shift_sim.py`), the four-state reset simulation in Icarus
-(`scripts/xcheck_reset.py`), the floorplan and scan targets
+(`scripts/xcheck_reset.py`), memory BIST through the TAP pins on a netlist
+(`scripts/bist_tap_sim.py`, which also gives the BIST workload's activity
+for `flow/ir.tcl`), the floorplan and scan targets
 (`scripts/check_floorplan.py`) and the Vt mix (`scripts/vt_mix.py`).
 
 ## Targets and results
 
 Each figure names the run that made it; the runs are listed in
-[runs/README.rst](runs/README.rst).
+[runs/README.rst](runs/README.rst). Timing is from `make triage` (OpenSTA in
+OpenROAD, SS for setup, SS and FF for hold, estimated parasitics), not from
+the sign-off command.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Cells (planned size) | about 50,000 | 62,641 synthesized with SLOTS = 32 (95,399 with 64) | r03, 13996d1; r01 |
+| Cells (planned size) | about 50,000 | 66,826 synthesized with SLOTS = 32, macros included (95,399 with 64) | r07, 337eb9c; r01 |
 | SLOTS | 32 to 64, nearest the size | 32 | r01 |
-| Setup WNS at SS, func, placed | within 50 ps of 1.0 ns | -9.2 ps (27 endpoints, all from lnk_ready) | r03, 13996d1 |
-| Setup WNS at SS, bist, placed | within 50 ps of 1.0 ns | -9.2 ps | r03, 13996d1 |
-| Setup WNS at SS, shift, placed | 10 ns | +348.6 ps | r03, 13996d1 |
-| Setup WNS at SS after the clock tree | >= 0 | -2.3 ps func and bist, +348.3 ps shift | r03, 13996d1 |
-| Hold WNS at SS and FF after the clock tree | >= 0 | +22.2 ps (SS), +9.0 ps (FF), every mode | r03, 13996d1 |
-| Outline | 2:1, 52% start | 268.92 x 134.46 um, 51.5% | r03, 13996d1 |
-| Scan chains | 16, within 1% | 16 of 603 to 604 flops (0.17%), 1 lockup | r03, 13996d1 |
-| SLVT share | at most 35% | 18.5% placed, 16.5% after the clock tree | r03, 13996d1 |
-| Signal layers | M1 to M7 | M2 to M7 set, no signal above M7 | r03, 13996d1 |
-| Static IR drop | at most 2.4% at the workload | 3.60% VDD, 3.83% VSS (estimated activity) | r02 |
-| Redirect latency | at most 5 cycles | 4 cycles, pin to pin | bench test=workload, 3f8cbdc |
-| Migration cycles | at most 16 | 16 (worst of 348 migrations) | bench test=workload, 3f8cbdc |
-| Events per cycle | 4 | 4.0, all four lanes every cycle for 12,000 cycles, 31.4 of 32 slots open on average | bench test=workload, 3f8cbdc |
-| Bench runs | all pass | 12 of 12 | signoff --only lock,design,bench on a clean clone, 3f8cbdc |
-| Mutants caught | 85% of 30, 70% of 20 in control | 83.3% (25 of 30); control part passes | signoff --only mutants, 3f8cbdc |
-| Routed, DRC, LVS, sign-off | clean, SIGNOFF PASS | not reached; r04 in detailed routing | r03, r04 |
+| Setup WNS at SS, func and bist, global route | >= 0 | +4.6 ps (lnk_ready into the splice unit's link counts) | r07, 337eb9c |
+| Setup WNS at SS, shift, global route | >= 0 at 10 ns | +161.6 ps | r07, 337eb9c |
+| Hold WNS, func and bist, global route | >= 0 | +13.2 ps (SS), +3.8 ps (FF) | r07, 337eb9c |
+| Hold WNS, shift, global route | >= 0 | -42.0 ps (SS), -40.8 ps (FF): scan_in[9] into the TAP data registers, and the done synchronizer; 2 endpoints | r07, 337eb9c |
+| Global-route overflow | 0 | 0 (M3 the fullest at 41%) | r07, 337eb9c |
+| Outline | 2:1, 52% start | 268.92 x 134.46 um, 51.5% | r03 and later |
+| Scan chains | 16, within 1% | 16 of 621 to 622 flops (0.16%), 1 lockup | r07, 337eb9c |
+| SLVT share | at most 35% | 16.8% after global routing | r07, 337eb9c |
+| Signal layers | M1 to M7 | M2 to M7 set, no signal above M7 (placed) | make ci, ab630d1 |
+| Static IR drop | at most 2.4% at the workload | 2.39% VDD, 2.45% VSS on the grid of r07, placed trial at an assumed activity (estimate); BIST workload 1.31% on the earlier grid | r05 record; r04 netlist |
+| Redirect latency | at most 5 cycles | 4 cycles, pin to pin | bench test=workload, ab630d1 |
+| Migration cycles | at most 16 | 16 (worst of 353 migrations) | bench test=workload, ab630d1 |
+| Events per cycle | 4 | 4.0, all four lanes every cycle for 12,000 cycles, 31.4 of 32 slots open on average | bench test=workload, ab630d1 |
+| Bench runs | all pass | 12 of 12 | make ci on a clean clone, ab630d1 |
+| Coverage | 90% of lines and branches | 99.4% lines, 97.1% branches, no exclusion | make ci, ab630d1 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | make ci, ab630d1 |
+| Routed, DRC, LVS, sign-off | clean, SIGNOFF PASS | not reached; r07 in detailed routing | r07 |
 
 ## Use
 
@@ -68,20 +72,22 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-On a clean clone of 7f05b72 it passed in 17 minutes on 4 threads (SIGNOFF
-PARTIAL with the mutants open, floorplan check 21 of 21).
+On a clean clone of ab630d1 it passed in 19 minutes on 4 threads (SIGNOFF
+PARTIAL for lock, design, bench, coverage and mutants, XCHECK PASS, the flow
+through placement, `signoff run --early`, floorplan check 21 of 21).
 
-It runs the bench and its mutants through `signoff run signoff/qme.toml
---only lock,design,bench,mutants`, the four-state reset simulation of the RTL, the flow
-through placement, `signoff run --early` on the placed database and the
-floorplan check. Other targets:
+Other targets:
 
 | Target | Does |
 |---|---|
 | `make` | synthesis, floorplan, scan swap, placement and scan stitch (the placed database) |
 | `make cts`, `make route`, `make final` | later stages, each saving its database |
-| `make triage STAGE=3_place` | timing of every mode at SS and FF, worst paths by unit |
+| `make eco` | shift-mode hold repair on the routed database (`flow/eco_shift_hold.tcl`), as the variant NAME_eco |
+| `make handoff` | GDS, database, netlist, SPEF, LEF, Liberty for SS and FF, chain order and SDCs in `build/handoff` |
+| `make signoff` | everything above from a clean checkout, the own checks of the final netlist, and `signoff run` |
+| `make triage STAGE=5_1_grt` | timing of every mode at SS and FF, worst paths by unit |
 | `make ir STAGE=3_place` | static IR drop from the bump feed points |
+| `make picture` | routed layout picture from the final GDS |
 | `make model` | the two Murphi protocol models (rumur, outside CI) |
 
 Tools: OpenROAD-flow-scripts with its asap7 platform, Yosys with
