@@ -40,7 +40,11 @@ def dump(odb_path, json_path):
         if master.isBlock():
             record["macros"].append(box(inst.getBBox()))
         elif not master.getName().startswith(PHYSICAL):
-            unit = inst.getName().split("/")[0] if "/" in inst.getName() else "top"
+            # Clock-tree buffers of gated branches carry an escaped slash in
+            # their names but belong to the top level.
+            unit = inst.getName().split("/")[0]
+            if "/" not in inst.getName() or not unit.startswith("u_"):
+                unit = "top"
             record["cells"].append([unit] + box(inst.getBBox()))
     for blockage in block.getBlockages():
         record["blockages"].append(box(blockage.getBBox()))

@@ -15,9 +15,11 @@ contract is [doc/interface.rst](doc/interface.rst).
 
 ![Placed qme, cells coloured by unit, macros grey, channel blockages yellow](doc/qme_placed.png)
 
-Placed database of run r03 (commit 13996d1): macros in the north row,
-hazard filter and freeze unit in the south-west, map unit under the map
-banks, command unit and node table in the east.
+Globally routed database of run r07 (commit 337eb9c), drawn by
+`make snapshot STAGE=5_1_grt` (`flow/snapshot.py`): macros in the north row,
+the hazard filter (pink) and freeze unit in the south-west, the splice unit
+(dark red) filling the west half, the map unit (cyan) under the map banks,
+the command unit (green) and node table in the east.
 
 ## Status
 
