@@ -56,15 +56,41 @@ a hold repair in the shift mode's constraints with incremental routing,
 written as the variant r07_eco. The Vt mix after global routing is 16.8%
 SLVT (``VT MIX PASS SLVT 16.8% of 72712 cells``).
 
-Detailed routing, 8 threads, 29 to 32 GB:
+Detailed routing, 8 threads, 29 to 33 GB:
 
 ==========  ==========  =========
 Iteration   Violations  Elapsed
 ==========  ==========  =========
-0           36,973      22 min
-1           9,338       27 min
-2           running
+0           36,973      25 min
+1           9,338       33 min
+2           8,331       32 min
+3           2,423       24 min
+4           1,838       13 min
+5           1,684       6 min
+6           1,644       4 min
+7           1,623       2 min
 ==========  ==========  =========
 
-Not known at this point: the routed DRC count, routed timing, the ECO's
-result and the sign-off run.
+From iteration 4 on the count settles on a few classes on M4 and M5, which
+the repair passes do not reduce:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 1623.
+   Viol/Layer          M3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      5      0     15      0
+   EOL                  0      0      0      2      0      0
+   Metal Spacing        3    231      0      2      0     16
+   Rect Only            0    488      0      0      0      0
+   Short                0    357    122    285      0      7
+   eolKeepOut           0     72      0     18      0      0
+
+The log gives no locations until the router ends. The classes (M4 shapes
+that are not plain rectangles, shorts on M4, V4 and M5) point at the M4/M5
+level where the macro pins and the macro grid's M4 to M5 vias sit, and
+where r07's M5 straps are 0.216 um wide against 0.12 um in r05; that is a
+hypothesis, not a finding. The run was in iteration 8 when this record was
+written and ended with it, so there is no routed database, DRC report,
+routed timing, ECO result or sign-off run. The next step is the router's
+DRC report of 5_route to place the remaining violations, then a grid or
+pin-edge change judged at global route and in the first repair iterations.

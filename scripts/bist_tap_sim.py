@@ -21,7 +21,7 @@ import subprocess
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from scan_shift_sim import bench_header, read_netlist, write_netlist_models  # noqa: E402
+from scan_shift_sim import bench_header, build_simulation, idle_inputs, read_netlist, write_netlist_models  # noqa: E402
 
 CLOCK_PERIOD_NS = 1.0
 TCK_PERIOD_NS = 20.0
@@ -126,11 +126,7 @@ def write_bench(path, top, ports, dump):
     ]
 
     # Idle inputs
-    for name, (direction, _) in sorted(ports.items()):
-        if direction != "input" or name in ("clk", "jtag_tck"):
-            continue
-        value = "'1" if name in ("lnk_ready", "cfg_out_ready", "jtag_tms") else "'0"
-        lines.append(f"    {name} = {value};")
+    lines += idle_inputs(ports, ("clk", "jtag_tck"))
 
     lines += [
         "",
@@ -342,12 +338,7 @@ def main():
 
     # Build
     image = os.path.join(args.work, "bist_tap.vvp")
-    command = ["iverilog", "-g2012", "-o", image, "-s", "bist_tap_tb", bench, args.netlist, models] + macros
-    print("run:", " ".join(command))
-    result = subprocess.run(command, capture_output=True, text=True)
-    if result.returncode != 0:
-        print(result.stdout + result.stderr)
-        fail("iverilog could not build the simulation")
+    build_simulation(image, "bist_tap_tb", [bench, args.netlist, models] + macros)
 
     # Simulation
     command = ["vvp", "-n", image] + shlex.split(args.plusargs)

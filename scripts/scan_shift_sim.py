@@ -241,6 +241,26 @@ def bench_header(bench, top, ports):
     return lines
 
 
+def idle_inputs(ports, driven):
+    """Assignments that hold every input outside driven at its idle level."""
+    lines = []
+    for name, (direction, _) in sorted(ports.items()):
+        if direction != "input" or name in driven:
+            continue
+        value = "'1" if name in ("lnk_ready", "cfg_out_ready", "jtag_tms") else "'0"
+        lines.append(f"    {name} = {value};")
+    return lines
+
+
+def build_simulation(image, bench_top, sources):
+    command = ["iverilog", "-g2012", "-o", image, "-s", bench_top] + sources
+    print("run:", " ".join(command))
+    result = subprocess.run(command, capture_output=True, text=True)
+    if result.returncode != 0:
+        print(result.stdout + result.stderr)
+        fail("iverilog could not build the simulation")
+
+
 def write_bench(path, top, ports, lengths, patterns, cycles):
     lines = bench_header("scan_shift_tb", top, ports)
     lines.append(f"  reg [{cycles - 1}:0] pattern [{CHAIN_COUNT}];")
@@ -351,12 +371,7 @@ def main():
     write_bench(bench, top, ports, lengths, patterns, cycles)
 
     image = os.path.join(args.work, "scan_shift.vvp")
-    command = ["iverilog", "-g2012", "-o", image, "-s", "scan_shift_tb", bench, args.netlist, models] + macros
-    print("run:", " ".join(command))
-    result = subprocess.run(command, capture_output=True, text=True)
-    if result.returncode != 0:
-        print(result.stdout + result.stderr)
-        fail("iverilog could not build the simulation")
+    build_simulation(image, "scan_shift_tb", [bench, args.netlist, models] + macros)
     result = subprocess.run(["vvp", "-n", image], capture_output=True, text=True)
     log = result.stdout + result.stderr
     with open(os.path.join(args.work, "scan_shift.log"), "w") as handle:

@@ -19,7 +19,7 @@ import subprocess
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from scan_shift_sim import bench_header, read_netlist, write_models, write_netlist_models  # noqa: E402
+from scan_shift_sim import bench_header, build_simulation, idle_inputs, read_netlist, write_models, write_netlist_models  # noqa: E402
 
 CONTROL_OUTPUTS = [
     "rdr_valid", "rdr_notice_valid", "lnk_valid", "map_req_ready", "map_rsp_valid",
@@ -47,11 +47,7 @@ def write_bench(path, top, ports):
         "",
         "  initial begin",
     ]
-    for name, (direction, width) in sorted(ports.items()):
-        if direction != "input" or name in ("clk", "jtag_tck", "rst_n", "jtag_trst_n"):
-            continue
-        value = "'1" if name in ("lnk_ready", "cfg_out_ready", "jtag_tms") else "'0"
-        lines.append(f"    {name} = {value};")
+    lines += idle_inputs(ports, ("clk", "jtag_tck", "rst_n", "jtag_trst_n"))
     lines += [
         "    clk = 1'b0;",
         "    jtag_tck = 1'b0;",
@@ -140,12 +136,7 @@ def main():
     bench = os.path.join(args.work, "xcheck_tb.sv")
     write_bench(bench, top, ports)
     image = os.path.join(args.work, "xcheck.vvp")
-    command = ["iverilog", "-g2012", "-o", image, "-s", "xcheck_tb"] + sources + [models] + macros + [bench]
-    print("run:", " ".join(command))
-    result = subprocess.run(command, capture_output=True, text=True)
-    if result.returncode != 0:
-        print(result.stdout + result.stderr)
-        fail("iverilog could not build the simulation")
+    build_simulation(image, "xcheck_tb", sources + [models] + macros + [bench])
     result = subprocess.run(["vvp", "-n", image], capture_output=True, text=True, timeout=1800)
     log = result.stdout + result.stderr
     with open(os.path.join(args.work, "xcheck.log"), "w") as handle:

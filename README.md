@@ -26,8 +26,10 @@ the command unit (green) and node table in the east.
 **Not signed off.** The RTL is frozen at commit 337eb9c; any later RTL change
 needs a reason from a report, a review or a failing test, named in its
 commit. The full flow of that RTL (run r07) was placed, clock-tree built and
-globally routed with no overflow and was in detailed routing at this
-landing, so there is no routed database, GDS or full sign-off run yet.
+globally routed with no overflow. Its detailed routing had settled at about
+1,620 violations on M4, V4 and M5 after 7 repair iterations and was still
+running at this landing, so there is no routed database, GDS or full
+sign-off run yet (runs/r07).
 Open items stand in [signoff/pending](signoff/pending) with their figures.
 
 The project needs the installed `signoff` command as its sign-off; only its
@@ -66,7 +68,7 @@ the sign-off command.
 | Bench runs | all pass | 12 of 12 | make ci on a clean clone, ab630d1 |
 | Coverage | 90% of lines and branches | 99.4% lines, 97.1% branches, no exclusion | make ci, ab630d1 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | make ci, ab630d1 |
-| Routed, DRC, LVS, sign-off | clean, SIGNOFF PASS | not reached; r07 in detailed routing | r07 |
+| Routed, DRC, LVS, sign-off | clean, SIGNOFF PASS | not reached; r07 in detailed routing, 1,623 router violations after iteration 7 | r07, 337eb9c |
 
 ## Use
 
