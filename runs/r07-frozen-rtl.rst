@@ -87,10 +87,16 @@ the repair passes do not reduce:
 
 The log gives no locations until the router ends. The classes (M4 shapes
 that are not plain rectangles, shorts on M4, V4 and M5) point at the M4/M5
-level where the macro pins and the macro grid's M4 to M5 vias sit, and
-where r07's M5 straps are 0.216 um wide against 0.12 um in r05; that is a
-hypothesis, not a finding. The run was in iteration 8 when this record was
+level where the macro pins sit. A measurement of the floorplan databases of
+r05 and r07 supports that: the core grid's M5 straps are not held back by
+the macro halo at the pin edges. Six of the nine macros have an M5 strap
+within 0.5 um of their pin edge, map bank 1 at 0.04 um (r05) and 0.10 um
+(r07), map bank 2 at 0.21 and 0.16 um, the context and node macros at 0.33
+to 0.47 um, so a pin's via up to M5 lands beside or on a supply strap.
+The wider straps of r07 only narrow the gap further. This is the leading
+cause, not yet confirmed by the router's own DRC report. The run was in iteration 8 when this record was
 written and ended with it, so there is no routed database, DRC report,
-routed timing, ECO result or sign-off run. The next step is the router's
-DRC report of 5_route to place the remaining violations, then a grid or
-pin-edge change judged at global route and in the first repair iterations.
+routed timing, ECO result or sign-off run. The next step is to cut the core M5 straps back
+from every macro pin edge by a band wide enough for the pin vias and their
+spacing, check the gap with the same measurement, and judge the change in
+the first repair iterations of detailed routing.
