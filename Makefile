@@ -62,10 +62,7 @@ final: route
 ECO_VARIANT    = $(FLOW_VARIANT)_eco
 SIGNED         = $(WORK_HOME)/results/asap7/qme/$(ECO_VARIANT)
 SIGNED_REPORTS = $(WORK_HOME)/reports/asap7/qme/$(ECO_VARIANT)
-ORFS_ECO       = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
-                 DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-                 WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(ECO_VARIANT) QME_FLOORPLAN_DIR=$(FLOORPLAN) \
-                 NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
+ORFS_ECO       = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) QME_FLOORPLAN_DIR=$(FLOORPLAN)
 
 eco: final
 	mkdir -p $(SIGNED)
@@ -110,8 +107,7 @@ vt-final:
 	openroad -python -exit scripts/vt_mix.py $(SIGNED)/6_final.odb
 
 check-final:
-	openroad -python -exit scripts/check_floorplan.py $(RESULTS)/2_floorplan.odb $(SIGNED)/6_final.odb \
-	  $(FLOORPLAN)/floorplan.json flow/config.mk $(SIGNED)/scan_chains.txt $(SIGNED_REPORTS)/floorplan_check.json
+	$(MAKE) --no-print-directory check-floorplan CHECKED_DB=$(SIGNED)/6_final.odb CHECK_REPORTS=$(SIGNED_REPORTS)
 
 ir-bist: bist-final
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/ir.tcl RUN_LOG_NAME_STEM=ir_bist \
@@ -146,7 +142,7 @@ congestion:
 	  QME_GRT_DB=$(RESULTS)/$(STAGE).odb QME_GRT_OUT=$(REPORTS)/congestion
 
 picture:
-	$(PYTHON_EXE) flow/gds_picture.py $(RESULTS)/6_final.gds $(REPORTS)/6_final.png
+	$(PYTHON_EXE) flow/gds_picture.py $(SIGNED)/6_final.gds $(SIGNED_REPORTS)/6_final.png
 
 snapshot:
 	openroad -python -exit flow/snapshot.py dump $(RESULTS)/$(STAGE).odb $(REPORTS)/$(STAGE).json
@@ -162,9 +158,12 @@ triage:
 	$(PYTHON) scripts/triage_timing.py $(REPORTS)/triage --netlist $(RESULTS)/1_2_yosys.v > $(REPORTS)/triage/triage.txt; \
 	  status=$$?; cat $(REPORTS)/triage/triage.txt; exit $$status
 
+CHECKED_DB    ?= $(RESULTS)/$(STAGE).odb
+CHECK_REPORTS ?= $(REPORTS)
+
 check-floorplan:
-	openroad -python -exit scripts/check_floorplan.py $(RESULTS)/2_floorplan.odb $(RESULTS)/$(STAGE).odb \
-	  $(FLOORPLAN)/floorplan.json flow/config.mk $(RESULTS)/scan_chains.txt $(REPORTS)/floorplan_check.json
+	openroad -python -exit scripts/check_floorplan.py $(RESULTS)/2_floorplan.odb $(CHECKED_DB) \
+	  $(FLOORPLAN)/floorplan.json flow/config.mk $(RESULTS)/scan_chains.txt $(CHECK_REPORTS)/floorplan_check.json
 
 # ----------------------------------------------------------------------------
 # Models and bench

@@ -557,13 +557,13 @@ The run takes the numbers of ``clk`` cycles given in the table.
 Phase                                               clk cycles
 ==================================================  ===========
 Update-DR of run to the synchronized start          2 to 3
-lead-in, engine accesses in flight complete         4
+settling, engine accesses in flight complete        4
 March C-, 10 operations on each of 256 rows         2,560
 drain of the collar pipelines                       6
 hand-back of the macros                             2
 ==================================================  ===========
 
-The engine behaves as described in 8.2 for 2,572 cycles, from the lead-in
+The engine behaves as described in 8.2 for 2,572 cycles, from the settling
 to the hand-back, and done rises about 2,575 ``clk`` cycles after the
 Update-DR, 2.6 us at 1.0 GHz. Done is seen in the ``tck``
 domain two to three TCK cycles later. A host can poll MBIST_STATUS until

@@ -1069,15 +1069,20 @@ module qme_tb;
     settle();
   endtask
 
+  // queue manager reports FROZEN a fixed time after FREEZE, markers at once
+  task automatic fixed_report_timing(int report_delay);
+    qm.report_delay_min = report_delay;
+    qm.report_delay_max = report_delay;
+    qm.marker_delay_min = 0;
+    qm.marker_delay_max = 0;
+    qm.deq_percent      = 100;
+  endtask
+
   // FROZEN on lane 2 and the MARKER of the same queue on lane 3 in one cycle
   task automatic review_same_cycle();
     logic [11:0] q;
     restart("FROZEN and MARKER in one cycle");
-    qm.report_delay_min = 5;
-    qm.report_delay_max = 5;
-    qm.marker_delay_min = 0;
-    qm.marker_delay_max = 0;
-    qm.deq_percent      = 100;
+    fixed_report_timing(5);
     for (int i = 0; i < 4; i++) begin
       q = fresh_queue();
       qm.node_stalled[300] = 1;
@@ -1162,11 +1167,7 @@ module qme_tb;
   task automatic review_first_held();
     int hits;
     restart("first held cell redirected in the cycle of the HANDOFF");
-    qm.report_delay_min = 4;
-    qm.report_delay_max = 4;
-    qm.marker_delay_min = 0;
-    qm.marker_delay_max = 0;
-    qm.deq_percent      = 100;
+    fixed_report_timing(4);
     qm.node_stalled[310] = 1;
     qm.hold_new_markers = 1;
     first_held_watch = 1;
