@@ -20,7 +20,7 @@ r03   13996d1                       5_1_grt       -2.3        -7.1           +9.
 r04   13996d1, pins off M5 tracks   5_2_route     stopped     in iteration 1
 r05   cea2dee                       5_2_route     -0.02       -0.02          +3.1        0         see rec  19,219
 r06   c95c15d, grid of r06          5_2_route     +0.11       0.00           +8.1        0         see rec  19,145
-r07   337eb9c                       5_2_route     +4.6        0.00           +3.8        0         1,623    19,332
+r07   337eb9c                       5_2_route     +4.6        0.00           +3.8        0         1,605    19,332
 ====  ============================  ============  ==========  =============  ==========  ========  =====  =============
 
 For r05 and r06 the figures are the flow's own after the clock tree and at

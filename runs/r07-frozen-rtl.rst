@@ -69,21 +69,22 @@ Iteration   Violations  Elapsed
 5           1,684       6 min
 6           1,644       4 min
 7           1,623       2 min
+8           1,619       3 min
+9           1,605       5 min
 ==========  ==========  =========
 
 From iteration 4 on the count settles on a few classes on M4 and M5, which
-the repair passes do not reduce:
+the repair passes do not reduce (iteration 9):
 
 .. code-block:: text
 
-   [INFO DRT-0199]   Number of violations = 1623.
+   [INFO DRT-0199]   Number of violations = 1605.
    Viol/Layer          M3     M4     V4     M5     V5     M6
-   CutSpcTbl            0      0      5      0     15      0
-   EOL                  0      0      0      2      0      0
-   Metal Spacing        3    231      0      2      0     16
+   CutSpcTbl            0      0      3      0     17      0
+   Metal Spacing        3    223      0      4      0     16
    Rect Only            0    488      0      0      0      0
-   Short                0    357    122    285      0      7
-   eolKeepOut           0     72      0     18      0      0
+   Short                0    355    122    286      0      9
+   eolKeepOut           0     67      0     12      0      0
 
 The log gives no locations until the router ends. The classes (M4 shapes
 that are not plain rectangles, shorts on M4, V4 and M5) point at the M4/M5
@@ -94,8 +95,8 @@ within 0.5 um of their pin edge, map bank 1 at 0.04 um (r05) and 0.10 um
 (r07), map bank 2 at 0.21 and 0.16 um, the context and node macros at 0.33
 to 0.47 um, so a pin's via up to M5 lands beside or on a supply strap.
 The wider straps of r07 only narrow the gap further. This is the leading
-cause, not yet confirmed by the router's own DRC report. The run was in iteration 8 when this record was
-written and ended with it, so there is no routed database, DRC report,
+cause, not yet confirmed by the router's own DRC report. The run had started iteration 10 of detailed
+routing (stage 5_2_route) when it ended with this record, so there is no routed database, DRC report,
 routed timing, ECO result or sign-off run. The next step is to cut the core M5 straps back
 from every macro pin edge by a band wide enough for the pin vias and their
 spacing, check the gap with the same measurement, and judge the change in

@@ -27,10 +27,19 @@ the command unit (green) and node table in the east.
 needs a reason from a report, a review or a failing test, named in its
 commit. The full flow of that RTL (run r07) was placed, clock-tree built and
 globally routed with no overflow. Its detailed routing had settled at about
-1,620 violations on M4, V4 and M5 after 7 repair iterations and was still
-running at this landing, so there is no routed database, GDS or full
-sign-off run yet (runs/r07).
-Open items stand in [signoff/pending](signoff/pending) with their figures.
+1,605 violations on M4, V4 and M5 after 9 repair iterations and ended in
+iteration 10 at this landing, so there is no routed database, GDS or full
+sign-off run yet (runs/r07). The leading cause is the core grid's M5 straps
+standing within 0.5 um of six macro pin edges.
+
+Closed, by `signoff run --only` or the flow: the bench (12 runs), coverage
+and mutants; the bench goals (events per cycle, redirect latency, migration
+cycles); the floorplan and scan checks and the Vt mix on the placed and
+globally routed databases; global routing without overflow. Open: detailed
+routing and every check of the routed database, GDS and final netlist
+(gatesim, equivalence, crossings, timing with extraction, IR, DRC, LVS), the
+shift-mode hold misses at global route, and the own scripts on a final
+netlist. Each stands in [signoff/pending](signoff/pending) with its figure.
 
 The project needs the installed `signoff` command as its sign-off; only its
 verdict SIGNOFF PASS counts as signed off. The project's own scripts cover
@@ -68,7 +77,7 @@ the sign-off command.
 | Bench runs | all pass | 12 of 12 | make ci on a clean clone, ab630d1 |
 | Coverage | 90% of lines and branches | 99.4% lines, 97.1% branches, no exclusion | make ci, ab630d1 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | make ci, ab630d1 |
-| Routed, DRC, LVS, sign-off | clean, SIGNOFF PASS | not reached; r07 in detailed routing, 1,623 router violations after iteration 7 | r07, 337eb9c |
+| Routed, DRC, LVS, sign-off | clean, SIGNOFF PASS | not reached; r07 in detailed routing, 1,605 router violations after iteration 9 | r07, 337eb9c |
 
 ## Use
 
