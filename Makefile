@@ -124,9 +124,12 @@ own-final:
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 signoff: handoff
 	@status=0; $(MAKE) --no-print-directory own-final || status=1; \
-	signoff run signoff/qme.toml -D variant=$(ECO_VARIANT) || status=1; exit $$status
+	signoff run signoff/qme.toml -D variant=$(ECO_VARIANT) $(SIGNOFF_ARGS) || status=1; exit $$status
 
 # ----------------------------------------------------------------------------
 # Analysis of the placed database

@@ -31,6 +31,12 @@ TAP_PITCH = 25.0            # tapcell distance of the platform script, um
 
 PIN_LAYER = "M5"
 PIN_TRACK = (0.012, 0.048)  # offset and pitch of M5 tracks, um
+ROW_TRACK = (0.012, 0.048)  # offset and pitch of M4 tracks, um
+
+# Core M5 strap pairs of flow/pdn.tcl (offset from the core edge, pair
+# width, pitch), and the clearance that a macro's pin edge keeps from them
+STRAP_PAIR = (0.300, 0.504, 2.7)
+STRAP_CLEARANCE = 0.5
 PIN_SIZE = (0.024, 0.480)
 PIN_PITCH_MIN = 0.288
 PIN_PITCH_MAX = 1.008
@@ -145,6 +151,40 @@ def crosses_track(low, high):
     return offset + first * pitch <= high + 1e-9
 
 
+def strap_clearance(low, high):
+    """Distance from [low, high] um, taken from the core edge, to the nearest M5 strap pair."""
+    offset, width, pitch = STRAP_PAIR
+    nearest = float("inf")
+    first = math.floor((low - offset) / pitch) - 1
+    for k in range(first, first + 4):
+        start = offset + k * pitch
+        end = start + width
+        gap = max(start - high, low - end, 0.0)
+        nearest = min(nearest, gap)
+    return nearest
+
+
+def pin_centre_residue(master, dbu):
+    """Signal pin centre height modulo the M4 pitch, in database units."""
+    pitch = round(ROW_TRACK[1] * dbu)
+    residues = set()
+    for mterm in master.getMTerms():
+        if mterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        for mpin in mterm.getMPins():
+            for box in mpin.getGeometry():
+                residues.add(((box.yMin() + box.yMax()) // 2) % pitch)
+    if len(residues) != 1:
+        sys.exit(f"floorplan: {master.getName()} has signal pins off one M4 pitch")
+    return residues.pop()
+
+
+def off_row_track(y, centre, dbu):
+    """Distance in database units from pin centres at macro height y um to the M4 track below."""
+    offset, pitch = ROW_TRACK
+    return (round(y * dbu) + centre - round(offset * dbu)) % round(pitch * dbu)
+
+
 def arrange(macros, core, dbu):
     """Pack the macro row against the north edge, from the east edge west."""
     by_role = {role: [] for role in ROLES.values()}
@@ -175,19 +215,32 @@ def arrange(macros, core, dbu):
         obstruction. Where an M5 track crosses a pin, the router offers only a
         via onto it, whose M4 enclosure meets the obstruction, and it found no
         path (DRT-0255). The macro is moved west a site at a time until no
-        track crosses its pins, which leaves the router a plain M4 exit.
+        track crosses its pins, which leaves the router a plain M4 exit, and
+        until the core's M5 straps stand clear of the pin edge.
+
+        The pins are 24 nm tall, half the M4 pitch. Off the track centre the
+        router joined them with jogs that broke the M4 rules (DRT-0418 and
+        DRT-0419 in runs/r07), so the macro is then moved south a row at a
+        time until every pin centre lies on an M4 track.
         """
         w, h = size(inst)
         x = snap(x, 0.054)
         y = snap(y, 0.27)
         pin = pin_width(inst.getMaster(), dbu)
-        for _ in range(16):
+        for _ in range(64):
             low = x + w - pin if orient == "MY" else x
-            if not crosses_track(low, low + pin):
+            if not crosses_track(low, low + pin) and strap_clearance(low - lx, low + pin - lx) >= STRAP_CLEARANCE:
                 break
             x = round(x - 0.054, 4)
         else:
-            sys.exit(f"floorplan: no site clears the M5 tracks at the pins of {inst.getName()}")
+            sys.exit(f"floorplan: no site clears the M5 tracks and straps at the pins of {inst.getName()}")
+        centre = pin_centre_residue(inst.getMaster(), dbu)
+        for _ in range(8):
+            if off_row_track(y, centre, dbu) == 0:
+                break
+            y = round(y - 0.27, 4)
+        else:
+            sys.exit(f"floorplan: no row puts the pins of {inst.getName()} on M4 tracks")
         placed.append({"name": inst.getName(), "master": inst.getMaster().getName(), "role": role,
                        "x": x, "y": y, "w": w, "h": h, "orient": orient,
                        "pins": "east" if orient == "MY" else "west"})
@@ -196,15 +249,15 @@ def arrange(macros, core, dbu):
     # Context in the north-east corner, pins west
     context = by_role["context"][0]
     cw, ch = size(context)
-    _, context_y = put(context, ux - cw, uy - ch, "R0", "context")
+    context_x, context_y = put(context, ux - cw, uy - ch, "R0", "context")
 
     # Node banks below it, facing one channel between them
     node_west, node_east = by_role["node"]
     nw, nh = size(node_east)
     east_x, node_y = put(node_east, ux - nw, context_y - nh, "R0", "node")
-    put(node_west, east_x - CHANNEL - nw, node_y, "MY", "node")
-    channels.append(("node", east_x - CHANNEL, node_y, east_x, node_y + nh))
-    column = min(ux - cw, ux - 2 * nw - CHANNEL)
+    west_x, _ = put(node_west, east_x - CHANNEL - nw, node_y, "MY", "node")
+    channels.append(("node", west_x + nw, node_y, east_x, node_y + nh))
+    column = min(context_x, west_x)
 
     # The context channel is widened by the context's pin density over that of a map pair.
     map_w, map_h = size(by_role["map"][0])
@@ -218,10 +271,10 @@ def arrange(macros, core, dbu):
     # Map banks as FN/N pairs, each pair facing its own channel, pairs back to back
     banks = by_role["map"]
     for west, east in reversed(list(zip(banks[0::2], banks[1::2]))):
-        put(east, x - map_w, uy - map_h, "R0", "map")
-        put(west, x - map_w - CHANNEL - map_w, uy - map_h, "MY", "map")
-        channels.append(("map", x - map_w - CHANNEL, uy - map_h, x - map_w, uy))
-        x -= 2 * map_w + CHANNEL + 2 * HALO
+        east_x, _ = put(east, x - map_w, uy - map_h, "R0", "map")
+        west_x, _ = put(west, east_x - CHANNEL - map_w, uy - map_h, "MY", "map")
+        channels.append(("map", west_x + map_w, uy - map_h, east_x, uy))
+        x = west_x - 2 * HALO
     x += 2 * HALO
 
     # Journal banks stacked, pins west toward the splice unit, which placement

@@ -87,6 +87,21 @@ estimate_parasitics -placement
 # Repair and legalize
 # ----------------------------------------------------------------------------
 repair_timing_helper
+
+# ----------------------------------------------------------------------------
+# Shift-mode hold
+# ----------------------------------------------------------------------------
+# With scan_mode at 0 clock_mux passes tck, so the chain paths into the TAP
+# data registers are never timed on clk here. They are repaired with the
+# shift mode's case values, which are then set back to the functional ones.
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 0 [get_ports jtag_trst_n]
+report_worst_slack -min
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+report_worst_slack -min
+set_case_analysis 0 [get_ports scan_mode]
+unset_case_analysis [get_ports jtag_trst_n]
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -86,18 +86,45 @@ the repair passes do not reduce (iteration 9):
    Short                0    355    122    286      0      9
    eolKeepOut           0     67      0     12      0      0
 
-The log gives no locations until the router ends. The classes (M4 shapes
-that are not plain rectangles, shorts on M4, V4 and M5) point at the M4/M5
-level where the macro pins sit. A measurement of the floorplan databases of
-r05 and r07 supports that: the core grid's M5 straps are not held back by
-the macro halo at the pin edges. Six of the nine macros have an M5 strap
-within 0.5 um of their pin edge, map bank 1 at 0.04 um (r05) and 0.10 um
-(r07), map bank 2 at 0.21 and 0.16 um, the context and node macros at 0.33
-to 0.47 um, so a pin's via up to M5 lands beside or on a supply strap.
-The wider straps of r07 only narrow the gap further. This is the leading
-cause, not yet confirmed by the router's own DRC report. The run had started iteration 10 of detailed
-routing (stage 5_2_route) when it ended with this record, so there is no routed database, DRC report,
-routed timing, ECO result or sign-off run. The next step is to cut the core M5 straps back
-from every macro pin edge by a band wide enough for the pin vias and their
-spacing, check the gap with the same measurement, and judge the change in
-the first repair iterations of detailed routing.
+The classes (M4 shapes that are not plain rectangles, shorts on M4, V4 and
+M5) point at the M4/M5 level where the macro pins sit. The router's report
+after iteration 5 (``5_route_drc.rpt-5.rpt``, 1,684 violations) gives the
+locations. All but 14 lie within 1 um of a macro's pin edge, 1,245 of them
+at map bank 1:
+
+==================  ==========
+Pin edge            Violations
+==================  ==========
+map bank 1          1,245
+map banks 0, 2, 3   114, 109, 105
+journal banks       49, 45
+node banks          2, 1
+standard cells      14
+==================  ==========
+
+Two causes were found at those edges.
+
+1. The core grid's M5 straps are not held back by the macro halo at the pin
+   edges. On map bank 1 a strap lies across the pin column itself, and the
+   violations there are M4 shapes that are not rectangles (492), M5 shorts
+   to the supply (266) and V4 shorts (123). Five macros have a strap within
+   0.5 um of the pin column.
+2. The pins are 24 nm tall, half the M4 pitch, and no macro but the context
+   macro stands at a height that puts the pin centres on M4 tracks. The
+   router warns for every pin of the map banks (DRT-0419, no track through
+   the centre) and of the node banks (DRT-0418, no pin on the routing
+   grid). On the other map banks and the journal banks the violations are
+   M4 shorts between neighbouring pins' wires and M4 spacing to the macro's
+   own supply rails.
+
+The run had started iteration 10 of detailed routing (stage 5_2_route) when
+it ended with this record, so there is no routed database, routed timing,
+ECO result or sign-off run. The fix, in r08, moves each macro west until the
+M5 straps stand 0.5 um clear of its pin column and south until its pin
+centres lie on M4 tracks, and the floorplan check gains both conditions. On
+the r07 databases that check fails:
+
+.. code-block:: text
+
+   FAIL  macro pins on tracks   off track: u_map_unit/u_mem_map0/g_256x128.u_macro 267 of 267, ...
+   FAIL  strap clearance        u_cmd_unit/u_mem_context/g_64x256.u_macro 0.330 um, u_map_unit/u_mem_map1/g_256x128.u_macro 0.000 um, ...

@@ -19,6 +19,7 @@ ASPECT = 2.0
 ASPECT_TOLERANCE = 0.01
 HALO = 2.0
 CHANNEL_MIN = 8.0               # free width in front of a macro's pin edge, um
+STRAP_CLEARANCE = 0.5           # M5 supply strap to a macro's pin column, um
 SOUTH_QUARTER = 0.25            # macros stay out of this share of the core height
 TOP_SIGNAL_LAYER = 7
 CHAINS = 16
@@ -127,6 +128,39 @@ def macro_checks(block, dbu, plan):
                 break
     check("keep-outs", not intruders, f"no cell within {HALO:g} um of a macro" if not intruders
           else f"{len(intruders)} cells, first {intruders[0]}")
+
+    # Pin centres on M4 tracks, M5 straps clear of the pin column
+    tech = block.getDataBase().getTech()
+    rows = set(block.findTrackGrid(tech.findLayer("M4")).getGridY())
+    straps = []
+    for net in block.getNets():
+        if net.getSigType() not in ("POWER", "GROUND"):
+            continue
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                if not box.isVia() and box.getTechLayer().getName() == "M5":
+                    straps.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    off_track = []
+    crowded = []
+    for inst in macros:
+        pins = [iterm.getBBox() for iterm in inst.getITerms()
+                if iterm.getSigType() not in ("POWER", "GROUND") and iterm.getMTerm().getMPins()]
+        missed = sum(1 for box in pins if (box.yMin() + box.yMax()) // 2 not in rows)
+        if missed:
+            off_track.append(f"{inst.getName()} {missed} of {len(pins)}")
+        column_low = min(box.xMin() for box in pins)
+        column_high = max(box.xMax() for box in pins)
+        pin_low = min(box.yMin() for box in pins)
+        pin_high = max(box.yMax() for box in pins)
+        gaps = [max(x1 - column_high, column_low - x2, 0) for x1, y1, x2, y2 in straps
+                if y1 < pin_high and y2 > pin_low]
+        gap = um(min(gaps), dbu) if gaps else float("inf")
+        if gap < STRAP_CLEARANCE:
+            crowded.append(f"{inst.getName()} {gap:.3f} um")
+    check("macro pins on tracks", not off_track, "every signal pin centred on an M4 track" if not off_track
+          else "off track: " + ", ".join(off_track))
+    check("strap clearance", not crowded, f"M5 straps at least {STRAP_CLEARANCE:g} um from every pin column"
+          if not crowded else ", ".join(crowded))
 
     soft = [b for b in block.getBlockages() if b.isSoft()]
     check("channel blockages", len(soft) >= len(plan["channels"]),
