@@ -33,9 +33,10 @@ PIN_LAYER = "M5"
 PIN_TRACK = (0.012, 0.048)  # offset and pitch of M5 tracks, um
 ROW_TRACK = (0.012, 0.048)  # offset and pitch of M4 tracks, um
 
-# Core M5 strap pairs of flow/pdn.tcl (offset from the core edge, pair
-# width, pitch), and the clearance that a macro's pin edge keeps from them
-STRAP_PAIR = (0.300, 0.504, 2.7)
+# Core M5 strap pairs of flow/pdn.tcl (west edge from the core edge, pair
+# width, pitch), and the clearance that a macro's pin edge keeps from them.
+# pdngen's offset of 0.300 um gives the first strap's centre.
+STRAP_PAIR = (0.192, 0.504, 2.7)
 STRAP_CLEARANCE = 0.5
 PIN_SIZE = (0.024, 0.480)
 PIN_PITCH_MIN = 0.288
