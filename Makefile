@@ -68,7 +68,7 @@ eco: final
 	mkdir -p $(SIGNED)
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(RESULTS)/scan_chains.txt $(RESULTS)/5_route.sdc $(SIGNED)/
 	cp $(RESULTS)/5_route.sdc $(SIGNED)/6_1_fill.sdc
-	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_shift_hold.tcl RUN_LOG_NAME_STEM=eco QME_ECO_SOURCE=$(RESULTS)
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=eco QME_ECO_SOURCE=$(RESULTS)
 	$(ORFS_ECO) do-6_final.sdc do-6_report do-gds
 
 # ----------------------------------------------------------------------------

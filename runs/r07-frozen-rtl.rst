@@ -51,7 +51,7 @@ endpoints:
 Cause: the flow times the chains with ``scan_mode`` at 0, where
 ``clock_mux`` passes ``tck``, so the paths into the TAP data registers are
 never seen on ``clk`` as they are in shift mode, and get no hold repair.
-Fix: ``make eco`` runs ``flow/eco_shift_hold.tcl`` on the routed database,
+Fix: ``make eco`` runs ``flow/eco_shift_hold.tcl`` (since r08 ``flow/eco_hold.tcl``) on the routed database,
 a hold repair in the shift mode's constraints with incremental routing,
 written as the variant r07_eco. The Vt mix after global routing is 16.8%
 SLVT (``VT MIX PASS SLVT 16.8% of 72712 cells``).

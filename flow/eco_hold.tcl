@@ -1,11 +1,7 @@
 # ============================================================================
-# eco_shift_hold.tcl : shift-mode hold repair on the routed database
+# eco_hold.tcl : hold repair on the routed database, every mode
 # ============================================================================
 
-# The flow times the chains with scan_mode at 0, so clock_mux passes tck and
-# the paths into the TAP data registers are never seen as shift paths on
-# clk. Those few paths are repaired here, on the routed database, in the
-# shift mode's own constraints at both corners.
 foreach var {QME_ECO_SOURCE QME_ROOT} {
   if {![info exists ::env($var)]} { error "eco: $var is not set" }
 }
@@ -15,25 +11,49 @@ read_db $::env(QME_ECO_SOURCE)/6_final.odb
 source $::env(LAYER_PARASITICS_FILE)
 
 # ----------------------------------------------------------------------------
-# Shift mode against the built tree
+# Flow constraints against the built tree, extracted
 # ----------------------------------------------------------------------------
+# The flow's constraints leave scan_en free, so they time the functional and
+# BIST paths and the shift paths between scan flops on one clk.
 set ::clock_tree_built 1
-read_sdc $::env(QME_ROOT)/flow/sdc/shift.sdc
+read_sdc $::env(QME_ECO_SOURCE)/5_route.sdc
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-report_worst_slack -min
-report_tns -min
+
+proc report_mode {label} {
+  puts "eco: $label"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}
+report_mode "before repair, flow constraints"
 
 # ----------------------------------------------------------------------------
-# Hold repair and incremental routing
+# Hold repair
 # ----------------------------------------------------------------------------
+# The routing layers and their adjustments are the flow's, as at global route.
+source $::env(FASTROUTE_TCL)
 remove_fillers
 global_route -start_incremental
 set block [ord::get_db_block]
 set masters {}
 foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
-repair_timing -hold -hold_margin 10 -verbose
 
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# With scan_mode at 0 clock_mux passes tck, so the paths into the TAP data
+# registers are timed on clk only with the shift mode's case values, which
+# are then set back.
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 0 [get_ports jtag_trst_n]
+report_mode "before repair, shift case values"
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+set_case_analysis 0 [get_ports scan_mode]
+unset_case_analysis [get_ports jtag_trst_n]
+
+# ----------------------------------------------------------------------------
+# Placement of new and resized cells, incremental routing
+# ----------------------------------------------------------------------------
 # New and resized cells are legalized around the others, which stay put.
 set changed {}
 foreach inst [$block getInsts] {
@@ -60,14 +80,20 @@ foreach inst $changed {
     }
   }
 }
-global_route -end_incremental
+# r08 stopped here with GRT-0116 on the unchanged routed database. The few
+# new nets are left to the detailed router, which sees the real wires.
+global_route -end_incremental -allow_congestion -congestion_iterations 30
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -save_guide_updates -verbose 1
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-report_worst_slack -min
-report_tns -min
+report_mode "after repair, flow constraints"
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 0 [get_ports jtag_trst_n]
+report_mode "after repair, shift case values"
+set_case_analysis 0 [get_ports scan_mode]
+unset_case_analysis [get_ports jtag_trst_n]
 
 # ----------------------------------------------------------------------------
 # Fill and save as the fill stage of this variant

@@ -95,7 +95,7 @@ Other targets:
 |---|---|
 | `make` | synthesis, floorplan, scan swap, placement and scan stitch (the placed database) |
 | `make cts`, `make route`, `make final` | later stages, each saving its database |
-| `make eco` | shift-mode hold repair on the routed database (`flow/eco_shift_hold.tcl`), as the variant NAME_eco |
+| `make eco` | shift-mode hold repair on the routed database (`flow/eco_hold.tcl`), as the variant NAME_eco |
 | `make handoff` | GDS, database, netlist, SPEF, LEF, Liberty for SS and FF, chain order and SDCs in `build/handoff` |
 | `make signoff` | everything above from a clean checkout, the own checks of the final netlist, and `signoff run` |
 | `make triage STAGE=5_1_grt` | timing of every mode at SS and FF, worst paths by unit |
