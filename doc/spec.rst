@@ -800,6 +800,16 @@ other modes. The capture cycle of a scan test runs at the shift clock and is
 covered by the same constraints. In the functional and BIST modes the scan
 ports carry no data and their paths are cut.
 
+The flow closes the three modes with one set of constraints, the functional
+one with ``scan_en`` and ``scan_in`` left free, so that the shift paths get
+hold repair. There the scan ports take a multicycle of 10 for setup and 9
+for hold, which gives them the 100 MHz shift period on the 1 GHz clock. The
+exception stands only in the flow. Sign-off times the same paths in the
+shift mode at 10 ns without it, and cuts them in the functional mode. The
+paths into the TAP data registers are seen on ``clk`` only with
+``scan_mode`` at 1, so the flow repairs their hold after the clock tree with
+the shift mode's case values applied.
+
 8.3 Resets
 ----------
 
@@ -914,8 +924,8 @@ first floorplan.
 Column           Content                                             Width (um)          x (um)
 ===============  ==================================================  ==================  ================
 macro-free       hazard filter, freeze unit, TAP and BIST sequencer  86.96               1.08 to 88.04
-journal          two ``fakeram_256x64`` stacked (84 um high), FN,    2 + 16.72 + 12      88.04 to 118.76
-                 facing one channel east
+journal          two ``fakeram_256x64`` stacked (84 um high), N,     2 + 16.72 + 12      88.04 to 118.76
+                 pins west toward the splice unit
 map              four ``fakeram_256x128``, FN and N pairs, each      4 x 16.72 + 2 x 12  118.76 to 213.64
                  pair facing its own channel, pairs back to back     + 2 x 2
 context channel  pins of the context macro                           20.95               213.64 to 234.59
@@ -935,6 +945,16 @@ macro comes within a quarter of the core height of the south edge, so the
 units that use the macros sit in the band below them. Map lookups and splice
 writes cross the block through registered stages. The channels carry soft
 placement blockages so that the placer does not fill them.
+
+Each macro is then moved from its position in the table by whole sites and
+rows to suit its pins, which are M4 squares 24 nm high, half the M4 pitch.
+It is moved west until no M5 track crosses a pin, which leaves the router a
+plain M4 exit, and until the core's M5 strap pairs stand at least 0.5 um
+clear of the pin column. It is then moved south, by at most seven rows,
+until every pin centre lies on an M4 track, because off the track centre
+the router joined the pins with jogs that broke the M4 rules. The moves
+take 5.2 um from the macro-free columns (95.0 to 89.8 um). The floorplan check tests both
+conditions on the placed database.
 
 9.3 Pins
 --------

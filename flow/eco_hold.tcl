@@ -83,9 +83,7 @@ foreach inst $changed {
 # r08 stopped here with GRT-0116 on the unchanged routed database. The few
 # new nets are left to the detailed router, which sees the real wires.
 global_route -end_incremental -allow_congestion -congestion_iterations 30
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -save_guide_updates -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -save_guide_updates -verbose 1
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 report_mode "after repair, flow constraints"
