@@ -20,6 +20,18 @@ read_sdc $::env(QME_ECO_SOURCE)/5_route.sdc
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 
+# With scan_mode at 0 clock_mux passes tck, so the paths into the TAP data
+# registers are timed on clk only with the shift mode's case values.
+proc shift_case_values {on} {
+  if {$on} {
+    set_case_analysis 1 [get_ports scan_mode]
+    set_case_analysis 0 [get_ports jtag_trst_n]
+  } else {
+    set_case_analysis 0 [get_ports scan_mode]
+    unset_case_analysis [get_ports jtag_trst_n]
+  }
+}
+
 proc report_mode {label} {
   puts "eco: $label"
   report_worst_slack -max
@@ -41,15 +53,10 @@ foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMas
 
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
-# With scan_mode at 0 clock_mux passes tck, so the paths into the TAP data
-# registers are timed on clk only with the shift mode's case values, which
-# are then set back.
-set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 0 [get_ports jtag_trst_n]
+shift_case_values 1
 report_mode "before repair, shift case values"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-set_case_analysis 0 [get_ports scan_mode]
-unset_case_analysis [get_ports jtag_trst_n]
+shift_case_values 0
 
 # ----------------------------------------------------------------------------
 # Placement of new and resized cells, incremental routing
@@ -87,11 +94,9 @@ detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -save_guide_updates -
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 report_mode "after repair, flow constraints"
-set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 0 [get_ports jtag_trst_n]
+shift_case_values 1
 report_mode "after repair, shift case values"
-set_case_analysis 0 [get_ports scan_mode]
-unset_case_analysis [get_ports jtag_trst_n]
+shift_case_values 0
 
 # ----------------------------------------------------------------------------
 # Fill and save as the fill stage of this variant
