@@ -78,8 +78,13 @@ export POST_CTS_TCL           = $(QME_ROOT)/flow/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 export HOLD_SLACK_MARGIN      = 10
-export SETUP_SLACK_MARGIN     = 0
 export TNS_END_PERCENT        = 100
+
+# Routed and extracted, r08 lost about 50 ps of setup and ran slew up to 70%
+# past the flow's estimate at global route, so both are repaired with margin.
+export SETUP_SLACK_MARGIN     = 50
+export SLEW_MARGIN            = 30
+export CAP_MARGIN             = 20
 
 # ----------------------------------------------------------------------------
 # Final report

@@ -59,14 +59,29 @@ foreach entry $::qme_macro_clocks {
       if {$distance < $best_distance} {
         set best_distance $distance
         set best $net
+        set best_location [$register getLocation]
       }
     }
   }
   if {$best eq ""} {
     error "no register leaf of $root found for [$inst getName]"
   }
-  $iterm connect $best
-  puts "post_cts: [$inst getName] clock on [$best getName], [format %.1f [expr {$best_distance / double($dbu)}]] um away"
+
+  # The macro gets a buffer of its own at the leaf's level, driven from the
+  # leaf's parent net. Hung on the leaf itself, the macro pin and its wire
+  # slowed the leaf's edge at its registers past the clock slew limit.
+  set leaf_buffer [[$best getFirstOutput] getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set name [string map {/ _} [$inst getName]]
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_macro_$name]
+  set macro_net [odb::dbNet_create $block clk_macro_$name]
+  $macro_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $macro_net
+  $iterm connect $macro_net
+  $buffer setLocation {*}$best_location
+  $buffer setPlacementStatus PLACED
+  puts "post_cts: [$inst getName] clock on [$buffer getName] beside [$leaf_buffer getName], [format %.1f [expr {$best_distance / double($dbu)}]] um away"
 }
 
 # The clock mux input joins the root net ahead of the tree's first buffer.

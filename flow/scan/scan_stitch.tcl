@@ -434,16 +434,14 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
     }
   }
 
-  # A net with a port already needs a buffer to reach scan_out.
-  if { [llength [$net getBTerms]] > 0 } {
-    set buffer [odb::dbInst_create $block [$db findMaster [lindex $::env(MIN_BUF_CELL_AND_PORTS) 0]] \
-      scan_out_buffer_$chain]
-    [$buffer findITerm [lindex $::env(MIN_BUF_CELL_AND_PORTS) 1]] connect $net
-    set net [odb::dbNet_create $block scan_out_buffer_${chain}_y]
-    [$buffer findITerm [lindex $::env(MIN_BUF_CELL_AND_PORTS) 2]] connect $net
-    $buffer setLocation {*}[[lindex $previous 0] getLocation]
-    $buffer setPlacementStatus PLACED
-  }
+  # The last flop also feeds logic, so scan_out gets a buffer of its own.
+  set buffer [odb::dbInst_create $block [$db findMaster [lindex $::env(MIN_BUF_CELL_AND_PORTS) 0]] \
+    scan_out_buffer_$chain]
+  [$buffer findITerm [lindex $::env(MIN_BUF_CELL_AND_PORTS) 1]] connect $net
+  set net [odb::dbNet_create $block scan_out_buffer_${chain}_y]
+  [$buffer findITerm [lindex $::env(MIN_BUF_CELL_AND_PORTS) 2]] connect $net
+  $buffer setLocation {*}[[lindex $previous 0] getLocation]
+  $buffer setPlacementStatus PLACED
   $bterm connect $net
 }
 close $listing
