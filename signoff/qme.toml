@@ -64,6 +64,70 @@ names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes between the clk tree and the TAP data registers behind clock_mux"
 
 # ----------------------------------------------------------------------------
+# Ports that carry nothing at this size or in this command set
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["rdr_slot[5]", "rdr_slot[11]"]
+reason = "each lane's slot field is 6 bits wide for up to 64 slots; with SLOTS = 32 its top bit is always 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_in_data[25]", "cfg_in_data[26]", "cfg_in_data[27]", "cfg_in_data[28]", "cfg_in_data[29]", "cfg_in_data[30]", "cfg_in_data[31]", "cfg_in_data[32]", "cfg_in_data[33]", "cfg_in_data[34]", "cfg_in_data[35]", "cfg_in_data[36]", "cfg_in_data[37]", "cfg_in_data[38]", "cfg_in_data[39]", "cfg_in_data[40]", "cfg_in_data[41]", "cfg_in_data[42]", "cfg_in_data[43]", "cfg_in_data[44]", "cfg_in_data[45]", "cfg_in_data[46]", "cfg_in_data[47]"]
+reason = "command operand bits 47:25 are named by no command and are ignored (interface, Configuration stream, Commands)"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings, functional and BIST modes
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_mbist_ctrl.done", "u_tap_ctrl.mbist_run"]
+reason = "BIST done flag into tck and BIST run bit into clk, each through sync_2ff"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset_sync.capture", "u_reset_sync.stable"]
+modes  = ["func", "bist"]
+reason = "asynchronous reset pin, asserted at once and released through reset_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_mbist_ctrl.refused", "u_*.u_collar.fail", "u_*.u_collar.fail_row"]
+to     = ["u_tap_regs.status_shift"]
+reason = "BIST results are held in the clk domain from done until the next run, and MBIST_STATUS captures them only once done has passed its synchroniser into tck"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings, shift mode
+# ----------------------------------------------------------------------------
+# In shift mode the TAP controller is held in reset by jtag_trst_n, and
+# clock_mux clocks the TAP data registers from clk.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "in scan mode reset_sync is bypassed, so the pin resets the engine directly under tester control; it is held high while the chains shift"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_tap_ctrl.ir", "u_tap_ctrl.state", "u_tap_ctrl.mbist_mask", "u_tap_ctrl.mbist_run"]
+modes  = ["shift"]
+reason = "TAP controller registers, held in reset by jtag_trst_n = 0 in shift mode"
+
+[[crossing]]
+scheme = "other"
+from   = ["jtag_tms", "jtag_tdi"]
+modes  = ["shift"]
+reason = "TAP pins carry no data in shift mode: the controller is held in reset, and its data registers shift scan data on clk"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_tap_regs.bypass_shift", "u_tap_regs.idcode_shift", "u_tap_regs.mbist_ctrl_shift", "u_tap_regs.status_shift"]
+to     = ["u_tap_ctrl.jtag_tdo", "u_tap_ctrl.mbist_mask", "u_tap_ctrl.mbist_run"]
+modes  = ["shift"]
+reason = "TDO and the MBIST_CTRL update register are in the TAP controller, held in reset in shift mode"
+
+# ----------------------------------------------------------------------------
 # Power: the workload's sustained window
 # ----------------------------------------------------------------------------
 [power]
