@@ -87,6 +87,13 @@ export SLEW_MARGIN            = 30
 export CAP_MARGIN             = 20
 
 # ----------------------------------------------------------------------------
+# ECO on the routed database
+# ----------------------------------------------------------------------------
+# Threshold-voltage swaps aim past zero by the spread seen between the flow's
+# extraction and sign-off's.
+export QME_ECO_SETUP_MARGIN = 15
+
+# ----------------------------------------------------------------------------
 # Final report
 # ----------------------------------------------------------------------------
 export PRE_FINAL_REPORT_TCL  = $(QME_ROOT)/flow/supply_rc.tcl
