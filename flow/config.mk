@@ -70,6 +70,10 @@ export POST_GLOBAL_PLACE_TCL  = $(QME_ROOT)/flow/post_global_place.tcl
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# The placement stage clears the platform's buffer variables before the scan
+# stitch runs, so the scan_out buffer is named here.
+export QME_SCAN_OUT_BUFFER    = BUFx4_ASAP7_75t_L
+
 # ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------

@@ -435,11 +435,10 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   }
 
   # The last flop also feeds logic, so scan_out gets a buffer of its own.
-  set buffer [odb::dbInst_create $block [$db findMaster [lindex $::env(MIN_BUF_CELL_AND_PORTS) 0]] \
-    scan_out_buffer_$chain]
-  [$buffer findITerm [lindex $::env(MIN_BUF_CELL_AND_PORTS) 1]] connect $net
+  set buffer [odb::dbInst_create $block [$db findMaster $::env(QME_SCAN_OUT_BUFFER)] scan_out_buffer_$chain]
+  [$buffer findITerm A] connect $net
   set net [odb::dbNet_create $block scan_out_buffer_${chain}_y]
-  [$buffer findITerm [lindex $::env(MIN_BUF_CELL_AND_PORTS) 2]] connect $net
+  [$buffer findITerm Y] connect $net
   $buffer setLocation {*}[[lindex $previous 0] getLocation]
   $buffer setPlacementStatus PLACED
   $bterm connect $net
