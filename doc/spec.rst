@@ -998,6 +998,12 @@ in scan mode. The clock gates are ICG cells in the hazard filter, the freeze
 unit and the splice unit, one per slot for each group of per-slot data
 registers (queue ID, first held cell, tails, last linked cell).
 
+The tree builder is given the registers alone. After it, each macro clock
+pin gets a buffer of its own, driven from the parent net of the register
+leaf nearest the pin, so the macro is clocked at the leaf's level without
+loading the leaf. Hung on the leaf itself, the context macro's pin and wire
+raised the leaf's clock slew at its registers to 99 ps in run r08, against the 60 ps limit.
+
 9.5 Power grid and IR drop
 --------------------------
 
