@@ -476,11 +476,20 @@ module qme_qm
     logic [15:0] address;
     logic [15:0] pointer;
 
+    if (!rst_n)
+      recovering = 1;
+
     // link writes accepted in this cycle
     for (int p = 0; p < 2; p++)
       if (lnk_valid[p] && lnk_ready[p]) begin
         address = lnk_addr[16*p +: 16];
         pointer = lnk_data[22*p +: 16];
+        // The edge on which the core reset acts still samples the ports as the
+        // engine left them, which at power-up is its random start. A write to
+        // a free cell then makes no live link, because a cell's link is only
+        // read after the cell has been queued and linked again.
+        if (recovering && !cell_busy[address])
+          continue;
         if (link_live[address] && !recovering)
           fail($sformatf("link port %0d writes link[%04h] = %04h over a live link to %04h",
                          p, address, pointer, link_next[address]));

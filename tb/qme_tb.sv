@@ -11,8 +11,12 @@ module qme_tb;
   // ==========================================================================
   real              period_ns;
   real              tck_period_ns;
-  logic             clk;
-  logic             jtag_tck;
+
+  // Clocks start low by declaration. An assignment at time 0 would make a
+  // falling edge from a random start, and the drivers on that edge would draw
+  // one random number more than from a zero start.
+  logic             clk      = 1'b0;
+  logic             jtag_tck = 1'b0;
   longint unsigned  cycle;
   bit               clocks_running;
 
@@ -72,7 +76,7 @@ module qme_tb;
   logic [63:0]  cfg_out_data;
   logic         cfg_out_last;
   logic         cfg_out_ready;
-  logic         rst_n;
+  logic         rst_n       = 1'b1;
   logic [15:0]  scan_in;
   logic [15:0]  scan_out;
   logic         scan_en;
@@ -80,7 +84,7 @@ module qme_tb;
   logic         jtag_tms;
   logic         jtag_tdi;
   logic         jtag_tdo;
-  logic         jtag_trst_n;
+  logic         jtag_trst_n = 1'b1;
 
   qme dut (
     .ev_valid           (ev_valid),
@@ -1109,36 +1113,42 @@ module qme_tb;
     redirect_word_before = |(rdr_valid & rdr_redirect);
   end
 
+  // Triggers of the first held cell cases
+  localparam int HELD_MARKER       = 0;   // one cell, frozen tail M(s)
+  localparam int HELD_FROZEN_EMPTY = 1;
+  localparam int HELD_SPLICE       = 2;   // FROZEN(Q, T) and MARKER in one cycle
+
+  function automatic string held_trigger(int kind);
+    case (kind)
+      HELD_MARKER:       return "MARKER";
+      HELD_FROZEN_EMPTY: return "FROZEN_EMPTY";
+      default:           return "FROZEN and MARKER";
+    endcase
+  endfunction
+
   // One enqueue of a migrating queue, lead cycles ahead of the FROZEN_EMPTY
-  // (empty queue) or of the MARKER (one cell, frozen tail M(s)). At lead 1
-  // the first held cell is redirected in the freeze stage of the HANDOFF
-  // cycle, and its verdict word is the one just before the HANDOFF.
-  task automatic first_held_case(bit empty, int lane, int lead, logic [8:0] node_a, logic [8:0] node_b);
+  // (empty queue), of the MARKER (one cell, frozen tail M(s)) or of FROZEN
+  // and MARKER in one cycle (three cells, so the splice write link[T] is
+  // owed). At lead 1 the first held cell is redirected in the freeze stage
+  // of the HANDOFF cycle, and its verdict word is the one just before the
+  // HANDOFF.
+  task automatic first_held_case(int kind, int lane, int lead, logic [8:0] node_a, logic [8:0] node_b);
     logic [11:0] q;
     int          waited;
-    string       trigger;
-    trigger = empty ? string'("FROZEN_EMPTY") : string'("MARKER");
+    int          cells;
+    case (kind)
+      HELD_MARKER:       cells = 1;
+      HELD_FROZEN_EMPTY: cells = 0;
+      default:           cells = 3;
+    endcase
     q = fresh_queue();
-    add_queue(q, node_a, empty ? 0 : 1);
+    add_queue(q, node_a, cells);
     wait_commands();
     tick(30);
     first_held_queue = q;
     void'(migrate(q, node_b));
 
-    if (empty) begin
-      waited = 0;
-      while (qm.queue_idle(q)) begin
-        tick();
-        waited++;
-        if (waited > 200) begin
-          tb_fail($sformatf("first held cell: no FREEZE of queue %03h", q));
-          return;
-        end
-      end
-      tick(qm.report_delay_min - lead);
-      qm.enq_force_valid[lane] = 1;
-      qm.enq_force_queue[lane] = q;
-    end else begin
+    if (kind == HELD_MARKER) begin
       wait_at_marker(q);
       if (lead > 0) begin
         qm.enq_force_valid[lane] = 1;
@@ -1151,9 +1161,27 @@ module qme_tb;
         qm.enq_force_valid[lane] = 1;
         qm.enq_force_queue[lane] = q;
       end
+    end else begin
+      waited = 0;
+      while (qm.queue_idle(q)) begin
+        tick();
+        waited++;
+        if (waited > 200) begin
+          tb_fail($sformatf("first held cell: no FREEZE of queue %03h", q));
+          return;
+        end
+      end
+      tick(qm.report_delay_min - lead);
+      qm.enq_force_valid[lane] = 1;
+      qm.enq_force_queue[lane] = q;
+      // Both link ports stall well past the release sequence, so a release
+      // that does not wait for the splice write sends RESUME ahead of it.
+      if (kind == HELD_SPLICE)
+        link_script(24, 2'b00);
     end
 
     wait_migration(q);
+    wait_script();
     tick(30);
     if (!model.done_port_cycles.exists(q))
       tb_fail($sformatf("first held cell: no DONE of queue %03h", q));
@@ -1161,24 +1189,26 @@ module qme_tb;
       tb_fail($sformatf("first held cell: migration of queue %03h overlapped other work", q));
     else if (model.done_port_cycles[q] > ENGINE_CYCLES_MAX)
       tb_fail($sformatf("first held cell (%s, lane %0d, lead %0d): the ports show %0d engine cycles, limit %0d",
-                        trigger, lane, lead, model.done_port_cycles[q], ENGINE_CYCLES_MAX));
+                        held_trigger(kind), lane, lead, model.done_port_cycles[q], ENGINE_CYCLES_MAX));
   endtask
 
   task automatic review_first_held();
     int hits;
+    int kinds [3];
+    kinds = '{HELD_FROZEN_EMPTY, HELD_MARKER, HELD_SPLICE};
     restart("first held cell redirected in the cycle of the HANDOFF");
     fixed_report_timing(4);
     qm.node_stalled[310] = 1;
-    qm.hold_new_markers = 1;
     first_held_watch = 1;
-    for (int empty = 1; empty >= 0; empty--)
+    foreach (kinds[k])
       for (int lane = 0; lane < 2; lane++) begin
         hits = first_held_aligned;
+        qm.hold_new_markers = (kinds[k] != HELD_SPLICE);
         for (int lead = -1; lead <= 3; lead++)
-          first_held_case(empty, lane, lead, 9'd310, 9'd311);
+          first_held_case(kinds[k], lane, lead, 9'd310, 9'd311);
         if (first_held_aligned == hits)
           tb_fail($sformatf("first held cell: no HANDOFF right after the redirect (%s, lane %0d)",
-                            empty ? string'("FROZEN_EMPTY") : string'("MARKER"), lane));
+                            held_trigger(kinds[k]), lane));
       end
     first_held_watch = 0;
     qm.hold_new_markers = 0;
@@ -2521,9 +2551,7 @@ module qme_tb;
     bench_errors = 0;
     tck_phase_ns = 1.37 + real'(rnd() % 17);
 
-    // power-up with both resets asserted, scan held off
-    rst_n        = 0;
-    jtag_trst_n  = 0;
+    // power-up with scan held off
     jtag_tms     = 1;
     jtag_tdi     = 0;
     scan_en      = 0;
@@ -2560,7 +2588,14 @@ module qme_tb;
     watchdog_ns = longint'(test_watchdog_ns(test_name));
     clocks_running = 1;
 
-    #(period_ns * 10.3);
+    // Both resets fall after time 0 and before the first clk edge. reset_sync
+    // and the TAP flops reset on the falling pin, and a pin held low from
+    // time 0 gives no edge, so the core reset would act only after the first
+    // clk edge and the TAP reset only at the first TCK edge.
+    #(period_ns * 0.2);
+    rst_n       = 0;
+    jtag_trst_n = 0;
+    #(period_ns * 10.1);
     jtag_trst_n = 1;
     #(period_ns * 2.0);
     rst_n = 1;
