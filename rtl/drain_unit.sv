@@ -260,8 +260,10 @@ module drain_unit
     end
   end
 
+  // A first held cell in this freeze stage owes a splice write too, although
+  // slot_held shows it only in the next cycle.
   assign ready_fast = handoff_now & link_idle & ~chain_pending
-                    & ~((frozen_at_tail[0] | frozen_at_tail[1]) & slot_held);
+                    & ~((frozen_at_tail[0] | frozen_at_tail[1]) & (slot_held | first_now));
 
   assign fast_present = deq_marker[0] | deq_frozen_empty[0] | deq_marker[1] | deq_frozen_empty[1];
 
