@@ -82,8 +82,8 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-On a clean clone of 3539b77 with an empty HOME it passed in 18 minutes on 4
-threads (SIGNOFF PARTIAL for lock, design, bench, coverage and mutants,
+On a clean clone of ca17956 with an empty environment and HOME it passed in
+21 minutes on 4 threads, beside a detailed routing run on 8 (SIGNOFF PARTIAL for lock, design, bench, coverage and mutants,
 XCHECK PASS, the flow through placement, `signoff run --early`, floorplan
 check 23 of 23).
 
@@ -93,7 +93,7 @@ Other targets:
 |---|---|
 | `make` | synthesis, floorplan, scan swap, placement and scan stitch (the placed database) |
 | `make cts`, `make route`, `make final` | later stages, each saving its database |
-| `make eco` | hold repair on the routed database in the flow's constraints and the shift case values (`flow/eco_hold.tcl`), as the variant NAME_eco |
+| `make eco` | timing ECO on the routed database as the variant NAME_eco: threshold-voltage swaps for setup in the functional SDC (`flow/eco_hold.tcl`, applied by `flow/eco_apply.py`), and hold buffers with incremental routing only if hold is missed (`flow/eco_hold_repair.tcl`) |
 | `make handoff` | GDS, database, netlist, SPEF, LEF, Liberty for SS and FF, chain order and SDCs in `build/handoff` |
 | `make signoff` | everything above from a clean checkout, the own checks of the final netlist, and `signoff run` |
 | `make triage STAGE=5_1_grt` | timing of every mode at SS and FF, worst paths by unit |
