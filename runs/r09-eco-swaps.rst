@@ -133,4 +133,116 @@ The first detailed routing was killed by the kernel's OOM killer after
 54 minutes, in iteration 1 at 32.5 GB, while a scratch sign-off run of the
 ECO trial and its final report ran beside it. ``make signoff`` was started
 again in the same clone, and continued from the global-routed database.
-Iteration 0 gave 34,406 violations both times.
+Iteration 0 gave 34,406 violations both times. The second routing went
+34,406, 7,246, 5,860, 461, 118, 79, 14, 5, 5 and 0 in 3 h 01 min (8 threads,
+peak 33 GB), against r08's 2 h 50 min.
+
+ECO
+===
+
+On the routed database the ECO read, in the functional SDC with the
+extracted SPEF in each corner:
+
+.. code-block:: text
+
+   eco: before, functional
+   worst slack max 2.10
+   worst slack min -2.82
+   eco: 1 cells swapped to a faster threshold voltage
+   eco: after the swaps, functional
+   worst slack max 16.57
+   eco: worst hold slack -2.82 ps, functional and shift case values
+
+So the repair margins alone brought routed setup from -50.8 ps (r08) to
++2.1 ps, and one swap (``u_hazard_filter/deq_frozen_empty[1]``, SDFHx1 LVT
+to SLVT) to +16.6 ps. ``eco_apply.py`` wrote the swapped database, and the
+hold session began, since hold was missed by 2.8 ps. It added or resized
+234 cells (the flow's hold margin is 10 ps) and its detailed routing started
+again from all nets: 831 violations after iteration 0, at 33 GB. That pace
+would not have finished with the sign-off before the end of the working
+window, so the hold session and ``make signoff`` were stopped, and the
+chain was finished by hand on the swapped database, which the hold session
+had not yet written:
+
+.. code-block:: text
+
+   make -C $FLOW_HOME ... FLOW_VARIANT=base_eco do-6_final.sdc do-6_report do-gds
+   signoff run signoff/qme.toml -D variant=base_eco --record
+   make own-final
+
+The abstracts and ``build/handoff`` of this variant were not written. The
+hold session's detailed routing is the open fault of the ECO: it routes
+every net again, where 234 cells touch only a few hundred.
+
+Sign-off
+========
+
+``signoff run signoff/qme.toml -D variant=base_eco --record`` took 12
+minutes and ended ``SIGNOFF FAIL``, with 19 groups passed. The lock was
+not compared (``there is no ../shared/lock``), because the clone lies
+outside the project's folder. Passed, among others:
+
+.. code-block:: text
+
+   slack    setup/func/SS   0.016572 ns  deq_frozen_empty[0] to release_old_node[7]
+   slack    setup/bist/SS   0.016572 ns
+   clocks   slew/func/TT    59.623 ps (at most 60), 0 of 9981 pins over
+   clocks   port_skew/func/SS/clk 0.041809 ns (at most 0.05)
+   routing  0 violations, 0 of 72808 signal nets open, 0 shorts, 0 nets above M7
+   drc      deck: 258 rules; lvs: 0 shorts, 0 of 72810 nets open
+   equiv    9980 of 9980 registers
+   ir       drop/VDD 0.98243 % (at most 2.4); drop/VSS 0.84086 %
+   power    76.46 mW
+
+as well as crossings (13 of 13), structure, placement, macros, grid,
+parasitics, corners, size, sdc, constrained, exceptions and goals.
+``port_buffers`` passes with the buffered ``scan_out``.
+
+The misses, each in ``signoff/pending``:
+
+===========================  =====================================================
+Check                        Figure
+===========================  =====================================================
+bench, coverage, mutants     review's held-splice case fails on the RTL of r09
+gatesim                      22 of 24; review on both netlists, for the same fault
+rtl                          37 differences in 64 random runs, journal 1 inputs
+                             in cycle 0, as in r08
+slack                        hold -2.8 ps at FF in func and shift, -0.4 ps in
+                             bist, at ``u_mem_node0``'s ``ce_in``
+electrical                   12 pins over 0.32 ns at SS (276 in r08), worst
+                             0.416 ns at the context collar's A2 inputs
+===========================  =====================================================
+
+The ``rtl`` difference is unchanged by the bench. Its undecided points
+include the journal write-data registers of the slot numbers' top bits and
+of the padding bits 46 to 56, which are constant at SLOTS = 32, and check
+bits that depend on them. Why the random runs see them differ in cycle 0
+has not been found.
+
+Own checks
+==========
+
+``make own-final`` on the ECO variant: ``SCAN SHIFT PASS``, ``XCHECK PASS``,
+``BIST TAP PASS``, ``VT MIX PASS SLVT 16.1% of 176691 cells``, floorplan
+check 23 of 23, and the BIST workload's static drop:
+
+.. code-block:: text
+
+   cells 46.80 mW (activity of bist.vcd), macros 29.00 mW
+   VDD drop 6.7 mV, 0.96% of 0.7 V, limit 2.4%
+   VSS drop 5.3 mV, 0.75% of 0.7 V, limit 2.4%
+
+Before and after
+================
+
+============================  ==============  ==============
+Figure (sign-off)             r08 routed      r09 with ECO
+============================  ==============  ==============
+setup WNS, SS                 -50.8 ps        +16.6 ps
+hold WNS, worst corner        +2.1 ps         -2.8 ps
+clock slew pins over 60 ps    11              0
+data slew pins over 0.32 ns   276             12
+unlisted crossings, 3 modes   3,316           0
+gatesim items passing         0 of 24         22 of 24
+cell area                     9,886 um2       9,848 um2
+============================  ==============  ==============

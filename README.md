@@ -15,26 +15,31 @@ contract is [doc/interface.rst](doc/interface.rst).
 
 ![Routed qme: macros in the north row, logic below and in the west](doc/qme_routed.png)
 
-Routed GDS of run r08 (clean clone of 3539b77, variant `base`), drawn by
-`make picture` (`flow/gds_picture.py`).
+Routed GDS of run r09 (clean clone of 33c54ff, ECO variant `base_eco`),
+drawn by `make picture` (`flow/gds_picture.py`).
 
 ## Status
 
-**Not signed off.** The RTL is frozen at commit 337eb9c; any later RTL change
-needs a reason from a report, a review or a failing test, named in its
-commit. Run r08, `make signoff` on a clean clone of 3539b77, placed, built
-the trees, routed with 0 router violations and wrote the GDS and final
-netlist. Its hold ECO crashed in OpenROAD, so the sign-off command and the
-own scripts ran on the routed database before the ECO (runs/r08).
+**Not signed off.** The RTL was frozen at commit 337eb9c. One RTL change
+has followed, with its reason in its commit: ca17956, for a fault that the
+bench's held-splice case found (a fast release could send RESUME ahead of an
+owed splice write). It passes the bench, coverage and mutants, and has not
+been through the layout yet.
 
-Closed by that sign-off run: routing (0 violations, opens or shorts), DRC,
-LVS, equivalence, placement, macros, grid, antenna, power and IR drop, as
-well as the bench, coverage, mutants, the constraints checks and the bench
-goals. Open, each in [signoff/pending](signoff/pending) with its figure:
-setup at SS in func and bist (-50.8 ps on 21 endpoints), the bench on the
-netlists from random starts, the random RTL comparison, the unlisted
-constant outputs, unread inputs and clock-domain crossings, clock slew at 11
-pins, data slew at 276 pins, and the crashed ECO.
+Run r09, `make signoff` on a clean clone of 33c54ff (RTL of 337eb9c),
+placed, built the trees, routed with 0 router violations, and its ECO
+swapped one cell to SLVT for setup. The ECO's hold session, for a 2.8 ps
+miss, was stopped in its detailed routing, and the GDS, the sign-off run
+and the own scripts were then run by hand on the swapped database
+(runs/r09).
+
+Closed by that sign-off run: setup in every mode, clock slew and port skew,
+routing (0 violations, opens or shorts), DRC, LVS, equivalence, crossings,
+structure, placement, macros, grid, parasitics, power and IR drop, and the
+constraints checks. Open, each in [signoff/pending](signoff/pending) with
+its figure: the bench, coverage, mutants and gate-level runs of review on
+the RTL of r09 (fixed in ca17956), hold at FF by 2.8 ps at one macro input,
+slew at 12 pins, and the random RTL comparison.
 
 The project needs the installed `signoff` command as its sign-off; only its
 verdict SIGNOFF PASS counts as signed off. The project's own scripts cover
@@ -44,37 +49,37 @@ what it does not measure: scan shift through all 16 chains
 (`scripts/bist_tap_sim.py`, which also gives the BIST workload's activity
 for `flow/ir.tcl`), the floorplan and scan targets
 (`scripts/check_floorplan.py`) and the Vt mix (`scripts/vt_mix.py`). All of
-them passed on the routed database of r08.
+them passed on the final netlist and database of r09.
 
 ## Targets and results
 
 Each figure names the run that made it; the runs are listed in
-[runs/README.rst](runs/README.rst). The r08 figures are from the sign-off
+[runs/README.rst](runs/README.rst). The r09 figures are from the sign-off
 command (extracted parasitics, SS for setup, SS and FF for hold) and the own
-scripts, on the routed database before the ECO.
+scripts, on the ECO variant of r09.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Cells (planned size) | about 50,000 | 66,826 synthesized with SLOTS = 32, macros included (95,399 with 64) | r08, 3539b77; r01 |
+| Cells (planned size) | about 50,000 | 66,817 synthesized with SLOTS = 32, macros included (95,399 with 64) | r09, 33c54ff; r01 |
 | SLOTS | 32 to 64, nearest the size | 32 | r01 |
-| Setup WNS at SS, func and bist | >= 0 | -50.8 ps, 21 endpoints (`deq_frozen_empty` into `release_old_node`), signoff on the routed database | r08, 3539b77 |
-| Hold WNS, every mode, SS and FF | >= 0 | +2.1 ps, signoff on the routed database | r08, 3539b77 |
-| Router violations | 0 | 0 after the last iteration | r08, 3539b77 |
-| DRC, LVS | clean | deck PASS (258 rules, 76 of 378 windows), LVS PASS | r08, 3539b77 |
-| Outline | 2:1, 52% start | 268.92 x 134.46 um, 52.8% at the floorplan | r08, 3539b77 |
-| Scan chains | 16, within 1% | 16 of 621 to 622 flops (0.16%), 1 lockup; shift simulation of the final netlist PASS | r08, 3539b77 |
-| BIST through the TAP | all nine macros pass | PASS on the final netlist | r08, 3539b77 |
-| SLVT share | at most 35% | 15.7% of all cells, fill included | r08, 3539b77 |
-| Signal layers | M1 to M7 | no net above M7 | r08, 3539b77 |
-| Static IR drop | at most 2.4% at the workload | 0.98% VDD, 0.84% VSS at the bench workload (76.5 mW, signoff); 0.96% / 0.89% at the BIST workload (75.9 mW, own script) | r08, 3539b77 |
-| Redirect latency | at most 5 cycles | 4 cycles, pin to pin | r08 signoff bench |
-| Migration cycles | at most 16 | 16 (worst of 353 migrations) | r08 signoff bench |
-| Events per cycle | 4 | 4.0, all four lanes every cycle for 12,000 cycles | r08 signoff bench |
-| Bench runs on RTL | all pass | 16 of 16 items | r08 signoff bench |
-| Bench on the netlists | all pass | fails in cycle 0 from random starts | r08, 3539b77 |
-| Coverage | 90% of lines and branches | 99.4% lines, 97.1% branches, no exclusion | make ci, ab630d1 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | make ci, ab630d1 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, misses listed in signoff/pending | r08, 3539b77 |
+| Setup WNS at SS, func and bist | >= 0 | +16.6 ps | r09, 33c54ff |
+| Hold WNS, every mode, SS and FF | >= 0 | -2.8 ps at FF in func and shift (1 endpoint, `u_mem_node0` `ce_in`), -0.4 ps in bist; +15.6 ps at SS | r09, 33c54ff |
+| Router violations | 0 | 0 after the last iteration | r09, 33c54ff |
+| DRC, LVS | clean | deck PASS (258 rules, 76 of 378 windows), LVS PASS | r09, 33c54ff |
+| Outline | 2:1, 52% start | 268.92 x 134.46 um, 52.8% at the floorplan | r09, 33c54ff |
+| Scan chains | 16, within 1% | 16 of 621 to 622 flops (0.16%), 1 lockup; shift simulation of the final netlist PASS | r09, 33c54ff |
+| BIST through the TAP | all nine macros pass | PASS on the final netlist | r09, 33c54ff |
+| SLVT share | at most 35% | 16.1% of all cells, fill included | r09, 33c54ff |
+| Signal layers | M1 to M7 | no net above M7 | r09, 33c54ff |
+| Static IR drop | at most 2.4% at the workload | 0.98% VDD, 0.84% VSS at the bench workload (76.5 mW, signoff); 0.96% / 0.75% at the BIST workload (75.8 mW, own script) | r09, 33c54ff |
+| Redirect latency | at most 5 cycles | 4 cycles, pin to pin | r09 signoff bench |
+| Migration cycles | at most 16 | 16 (worst of 353 migrations) | r09 signoff bench |
+| Events per cycle | 4 | 4.0, all four lanes every cycle for 12,000 cycles | r09 signoff bench |
+| Bench runs on RTL | all pass | 16 of 16 items on ca17956; 15 of 16 on the RTL of r09 (review) | signoff --only, ca17956; r09 |
+| Bench on the netlists | all pass | 22 of 24 items from random starts and all ones (review fails) | r09, 33c54ff |
+| Coverage | 90% of lines and branches | 99.4% lines, 97.1% branches, no exclusion | signoff --only, ca17956 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | signoff --only, ca17956 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, misses listed in signoff/pending | r09, 33c54ff |
 
 ## Use
 
