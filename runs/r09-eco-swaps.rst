@@ -198,7 +198,9 @@ as well as crossings (13 of 13), structure, placement, macros, grid,
 parasitics, corners, size, sdc, constrained, exceptions and goals.
 ``port_buffers`` passes with the buffered ``scan_out``.
 
-The misses, each in ``signoff/pending``:
+The misses are below. They stand in ``signoff/pending``, where the first
+row is kept under gatesim alone, because bench, coverage and mutants pass on
+the RTL of ca17956.
 
 ===========================  =====================================================
 Check                        Figure

@@ -37,9 +37,10 @@ Closed by that sign-off run: setup in every mode, clock slew and port skew,
 routing (0 violations, opens or shorts), DRC, LVS, equivalence, crossings,
 structure, placement, macros, grid, parasitics, power and IR drop, and the
 constraints checks. Open, each in [signoff/pending](signoff/pending) with
-its figure: the bench, coverage, mutants and gate-level runs of review on
-the RTL of r09 (fixed in ca17956), hold at FF by 2.8 ps at one macro input,
-slew at 12 pins, and the random RTL comparison.
+its figure: the review run on the RTL and netlists of r09 (the fault fixed
+in ca17956, listed under gatesim, because bench, coverage and mutants pass
+on ca17956), hold at FF by 2.8 ps at one macro input, slew at 12 pins, and
+the random RTL comparison.
 
 The project needs the installed `signoff` command as its sign-off; only its
 verdict SIGNOFF PASS counts as signed off. The project's own scripts cover
