@@ -88,8 +88,8 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-On a clean clone of ca17956 with an empty environment and HOME it passed in
-21 minutes on 4 threads, beside a detailed routing run on 8 (SIGNOFF PARTIAL for lock, design, bench, coverage and mutants,
+On a clean clone of a13240c with an empty environment and HOME it passed in
+18 minutes on 4 threads (SIGNOFF PARTIAL for lock, design, bench, coverage and mutants,
 XCHECK PASS, the flow through placement, `signoff run --early`, floorplan
 check 23 of 23).
 
