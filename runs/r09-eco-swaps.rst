@@ -158,9 +158,9 @@ So the repair margins alone brought routed setup from -50.8 ps (r08) to
 to SLVT) to +16.6 ps. ``eco_apply.py`` wrote the swapped database, and the
 hold session began, since hold was missed by 2.8 ps. It added or resized
 234 cells (the flow's hold margin is 10 ps) and its detailed routing started
-again from all nets: 831 violations after iteration 0, at 33 GB. That pace
-would not have finished with the sign-off before the end of the working
-window, so the hold session and ``make signoff`` were stopped, and the
+again from all nets: 831 violations after iteration 0, at 33 GB. At that
+pace it needed about another hour before the sign-off could start, so the
+hold session and ``make signoff`` were stopped, and the
 chain was finished by hand on the swapped database, which the hold session
 had not yet written:
 
@@ -178,9 +178,10 @@ Sign-off
 ========
 
 ``signoff run signoff/qme.toml -D variant=base_eco --record`` took 12
-minutes and ended ``SIGNOFF FAIL``, with 19 groups passed. The lock was
-not compared (``there is no ../shared/lock``), because the clone lies
-outside the project's folder. Passed, among others:
+minutes and ended ``SIGNOFF FAIL``, with 19 groups passed. The lock check
+was not applicable there, because the clone lies outside the project's
+folder, so the locked limits were not compared in this run. Passed, among
+others:
 
 .. code-block:: text
 
