@@ -97,6 +97,11 @@ export CAP_MARGIN             = 20
 # extraction and sign-off's.
 export QME_ECO_SETUP_MARGIN = 15
 
+# Hold swaps aim 2 ps past zero. The hold session, which adds buffers and
+# routes again, repairs to the same margin, so that it touches only the
+# endpoints that the swaps left.
+export QME_ECO_HOLD_MARGIN  = 2
+
 # ----------------------------------------------------------------------------
 # Final report
 # ----------------------------------------------------------------------------

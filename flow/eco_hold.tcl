@@ -2,7 +2,7 @@
 # eco_hold.tcl : timing ECO on the routed database
 # ============================================================================
 
-foreach var {QME_ECO_SOURCE QME_ROOT QME_SDC QME_ECO_SETUP_MARGIN} {
+foreach var {QME_ECO_SOURCE QME_ROOT QME_SDC QME_ECO_SETUP_MARGIN QME_ECO_HOLD_MARGIN} {
   if {![info exists ::env($var)]} { error "eco: $var is not set" }
 }
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -41,6 +41,32 @@ foreach inst [$block getInsts] { dict set masters [$inst getName] [$inst getMast
 
 repair_timing -setup -setup_margin $::env(QME_ECO_SETUP_MARGIN) -sequence vt_swap -verbose
 
+report_mode "after the setup swaps, functional"
+
+# ----------------------------------------------------------------------------
+# Hold: slower threshold voltage on the short paths
+# ----------------------------------------------------------------------------
+# A hold miss of a few ps is mended by the next slower Vt of a cell on the
+# data path, which keeps placement and wires. A swap is kept only when its
+# endpoint gains and setup stays at or above the floor, so the hold session
+# with its new buffers and detailed route runs only for what is left.
+set setup_floor [expr {min($::env(QME_ECO_SETUP_MARGIN), [worst_slack -max])}]
+set hold_swapped [hold_swaps $::env(QME_ECO_HOLD_MARGIN) $setup_floor 0]
+shift_case_values 1
+set shift_swapped [hold_swaps $::env(QME_ECO_HOLD_MARGIN) $setup_floor 1]
+shift_case_values 0
+
+# Shift-case swaps are timed there for hold only, so they are undone as a
+# group if functional setup fell under the floor.
+if {[worst_slack -max] < $setup_floor} {
+  puts "eco: functional setup under the floor after the shift-case swaps, undone"
+  for {set index [expr {[llength $shift_swapped] - 2}]} {$index >= 0} {incr index -2} {
+    replace_cell {*}[lrange $shift_swapped $index [expr {$index + 1}]]
+  }
+  set shift_swapped {}
+}
+puts "eco: [expr {([llength $hold_swapped] + [llength $shift_swapped]) / 2}] cells swapped to a slower threshold voltage for hold"
+
 set swaps $::env(RESULTS_DIR)/eco_swaps.txt
 set listing [open $swaps w]
 set swapped 0
@@ -59,9 +85,13 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 close $listing
-puts "eco: $swapped cells swapped to a faster threshold voltage"
+puts "eco: $swapped cells swapped in all"
 
-report_mode "after the swaps, functional"
+# Swaps can leave some nets with estimated wires in place of the extracted
+# ones, so the extracted view is read again before the figures that decide
+# the hold session.
+foreach corner [sta::scenes] { read_spef -corner $corner $spef }
+report_mode "after all swaps, functional"
 report_shift "after the swaps, shift case values"
 set hold [worst_hold]
 puts "eco: worst hold slack [format %.2f $hold] ps, functional and shift case values"

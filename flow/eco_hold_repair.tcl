@@ -25,9 +25,9 @@ set block [ord::get_db_block]
 set masters {}
 foreach inst [$block getInsts] { dict set masters [$inst getName] [$inst getMaster] }
 
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(QME_ECO_HOLD_MARGIN) -verbose
 shift_case_values 1
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(QME_ECO_HOLD_MARGIN) -verbose
 shift_case_values 0
 
 # ----------------------------------------------------------------------------

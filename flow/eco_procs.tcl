@@ -46,3 +46,90 @@ proc read_functional_view {spef} {
   set_propagated_clock [all_clocks]
   foreach corner [sta::scenes] { read_spef -corner $corner $spef }
 }
+
+# ----------------------------------------------------------------------------
+# Hold swaps
+# ----------------------------------------------------------------------------
+proc slower_vt {master} {
+  if {[regsub {_SL$} $master _L slower]} { return $slower }
+  if {[regsub {_L$} $master _R slower]} { return $slower }
+  return ""
+}
+
+proc endpoint_hold {pin} {
+  set ends [find_timing_paths -path_delay min -to $pin -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $ends] == 0} { return 1e30 }
+  return [sta::time_sta_ui [[lindex $ends 0] slack]]
+}
+
+# Cells on the data path of a hold path end, endpoint first. Registers,
+# macros and cells on clock nets are left alone.
+proc hold_path_cells {path_end} {
+  set block [ord::get_db_block]
+  set path [$path_end path]
+  set start [[$path start_path] pin]
+  set cells {}
+  foreach pin [$path pins] {
+    if {$pin eq $start} { break }
+    if {![$pin is_driver] || [$pin is_top_level_port] || [$pin is_hierarchical]} { continue }
+    set inst [$block findInst [get_full_name [$pin instance]]]
+    if {$inst eq "NULL"} { continue }
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$master isBlock]} { continue }
+    set on_clock 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { set on_clock 1 }
+    }
+    if {!$on_clock} { lappend cells $inst }
+  }
+  return $cells
+}
+
+# Returns the kept swaps as a list of instance name and former master. The
+# path ends of one search are freed by the next, so each round reads its
+# endpoints and cells before it times anything.
+proc hold_swaps {hold_margin setup_floor check_setup_in_case} {
+  set kept {}
+  set tried 0
+  for {set round 0} {$round < 6} {incr round} {
+    set ends [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $hold_margin]
+    if {[llength $ends] == 0} { break }
+    set work {}
+    foreach path_end $ends {
+      set names {}
+      foreach inst [hold_path_cells $path_end] { lappend names [$inst getName] }
+      lappend work [$path_end pin] $names
+    }
+
+    set progress 0
+    foreach {endpoint names} $work {
+      set slack [endpoint_hold $endpoint]
+      foreach name $names {
+        if {$slack >= $hold_margin || $tried >= 3000} { break }
+        set master [[[[ord::get_db_block] findInst $name] getMaster] getName]
+        set slower [slower_vt $master]
+        if {$slower eq "" || [llength [get_lib_cells -quiet */$slower]] == 0} { continue }
+        incr tried
+        set worst [worst_slack -min]
+        replace_cell $name $slower
+        set gained [endpoint_hold $endpoint]
+        set setup_ok 1
+        if {!$check_setup_in_case} { set setup_ok [expr {[worst_slack -max] >= $setup_floor}] }
+        # A slower cell can only lose hold where it also clocks a register,
+        # so the worst hold slack must hold as well.
+        set hold_ok [expr {[worst_slack -min] >= min($worst, 0) - 0.01}]
+        if {$gained > $slack + 0.05 && $setup_ok && $hold_ok} {
+          lappend kept $name $master
+          set slack $gained
+          incr progress
+        } else {
+          replace_cell $name $master
+        }
+      }
+    }
+    puts "eco: hold swap round $round, [expr {[llength $work] / 2}] endpoints under the margin, [expr {[llength $kept] / 2}] swaps kept"
+    if {$progress == 0} { break }
+  }
+  return $kept
+}
