@@ -477,10 +477,11 @@ module cmd_unit
   logic [CTX_DATA_W-1:0]  ctx_open_data;
   logic [CTX_CODE_W-1:0]  ctx_open_word;
 
-  secded_enc #(.DATA_W(CTX_DATA_W), .CHECK_W(CTX_CHECK_W)) u_ctx_zero_enc (
-    .data (CTX_DATA_W'(0)),
-    .code (ctx_zero)
-  );
+  // The codeword of zero has only the two inverted check bits set. It is
+  // written as a constant, so that synthesis ties it at each load. As an
+  // encoder instance it stayed as gates in the shared encoder module and
+  // drove the collar's inputs across the block at over 0.32 ns of slew.
+  assign ctx_zero = {CTX_CHECK_W'(2'b11), CTX_DATA_W'(0)};
 
   assign ctx_open_data = {11'b0, open_cycles, command_tag, map_open_new_node, map_open_old_node, map_open_queue};
 
