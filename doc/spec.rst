@@ -1157,3 +1157,29 @@ The plan estimated 50,000 cells at 64 slots. The first synthesis at 32 slots
 gives 62,765 cells, the nine macros included, of which 9,537 are flops. The
 count is reported against 50,000 at each synthesis. The locked ceiling of
 100,000 guards against runaway growth.
+
+10.7 Repair margins
+-------------------
+
+The flow repairs timing and electrical limits against estimated wires, and
+the routed design is judged with extracted ones. The repair therefore aims
+past each limit by the change seen between the two in earlier runs. The ECO
+on the routed database times with the functional SDC and the extracted wires
+in both corners, as sign-off does, and needs only a small margin. The table
+gives the margins and the runs that set them.
+
+========================  ========  ====================================================
+Margin                    Value     Reason
+========================  ========  ====================================================
+setup, flow               50 ps     r09 went from +48.6 ps at global route (estimated)
+                                    to +2.1 ps routed and extracted
+hold, flow                10 ps     r09 went from +9.7 ps after the tree to -2.8 ps
+                                    routed, at one macro input at FF
+slew and capacitance      30%, 20%  r08, repaired to the limits themselves, had 276 pins
+                                    over 0.32 ns routed; r09 had 12, all on one constant
+                                    net group
+setup, ECO                15 ps     extraction of the flow against sign-off's, on paths
+                                    other than the worst
+hold, ECO                 2 ps      threshold-voltage swaps on the short paths, and the
+                                    hold buffers only for what the swaps leave
+========================  ========  ====================================================
