@@ -126,9 +126,10 @@ module cmd_unit
   localparam int FIFO_DEPTH = 4;
   localparam int CAPACITY   = FIFO_DEPTH + 1;
 
-  localparam int CTX_DATA_W  = 57;
-  localparam int CTX_CHECK_W = 7;
-  localparam int CTX_CODE_W  = CTX_DATA_W + CTX_CHECK_W;
+  localparam int CTX_DATA_W   = 57;
+  localparam int CTX_FIELDS_W = 46;
+  localparam int CTX_CHECK_W  = 7;
+  localparam int CTX_CODE_W   = CTX_DATA_W + CTX_CHECK_W;
 
   localparam logic [1:0] MAP_READ    = 2'd0;
   localparam logic [1:0] MAP_MIGRATE = 2'd1;
@@ -464,18 +465,23 @@ module cmd_unit
   // Context memory
   // ==========================================================================
   // Codeword 0 holds the migration. Codewords 1 to 3 are written as the
-  // codeword of zero and never read.
-  logic                   ctx_ce;
-  logic                   ctx_we;
-  logic [SLOT_W-1:0]      ctx_addr;
-  logic [CTX_CODE_W-1:0]  ctx_word;
-  logic [CTX_CODE_W-1:0]  ctx_zero;
+  // codeword of zero and never read. The zero padding of codeword 0 is put
+  // back after the register, because a register that only ever loads 0 keeps
+  // a random start value in the hierarchical netlist but is folded to 0 when
+  // the design is flattened.
+  logic                    ctx_ce;
+  logic                    ctx_we;
+  logic [SLOT_W-1:0]       ctx_addr;
+  logic [CTX_FIELDS_W-1:0] ctx_fields;
+  logic [CTX_CHECK_W-1:0]  ctx_check;
+  logic [CTX_CODE_W-1:0]   ctx_word;
+  logic [CTX_CODE_W-1:0]   ctx_zero;
   /* verilator lint_off UNUSEDSIGNAL */
   // codewords 1 to 3 are only read by BIST
   logic [4*CTX_CODE_W-1:0] ctx_rdata;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [CTX_DATA_W-1:0]  ctx_open_data;
-  logic [CTX_CODE_W-1:0]  ctx_open_word;
+  logic [CTX_DATA_W-1:0]   ctx_open_data;
+  logic [CTX_CODE_W-1:0]   ctx_open_word;
 
   // The codeword of zero has only the two inverted check bits set. It is
   // written as a constant, so that synthesis ties it at each load. As an
@@ -489,6 +495,8 @@ module cmd_unit
     .data (ctx_open_data),
     .code (ctx_open_word)
   );
+
+  assign ctx_word = {ctx_check, (CTX_DATA_W - CTX_FIELDS_W)'(0), ctx_fields};
 
   sram_sp #(.DEPTH(64), .WIDTH(4*CTX_CODE_W)) u_mem_context (
     .clk         (clk),
@@ -540,8 +548,9 @@ module cmd_unit
 
   always_ff @(posedge clk) begin
     if (map_open_valid) begin
-      ctx_addr <= map_open_slot;
-      ctx_word <= ctx_open_word;
+      ctx_addr   <= map_open_slot;
+      ctx_fields <= ctx_open_word[CTX_FIELDS_W-1:0];
+      ctx_check  <= ctx_open_word[CTX_DATA_W +: CTX_CHECK_W];
     end else if (slot_grant) begin
       ctx_addr <= command_operand[SLOT_W-1:0];
     end else if (build_grant) begin

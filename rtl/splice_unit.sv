@@ -44,12 +44,15 @@ module splice_unit
   output logic [SLOTS-1:0]                             journal_fatal_slots
 );
 
-  localparam int ADDR_W      = $clog2(JOURNAL_DEPTH);
-  localparam int ROW_W       = 2 * RECORD_W;
-  localparam int OUT_DEPTH   = 16;
-  localparam int OUT_W       = $clog2(OUT_DEPTH);
-  localparam int WRITE_DEPTH = 4;
-  localparam int WRITE_W     = $clog2(WRITE_DEPTH);
+  localparam int ADDR_W       = $clog2(JOURNAL_DEPTH);
+  localparam int ROW_W        = 2 * RECORD_W;
+  localparam int SLOT_INDEX_W = $clog2(SLOTS);
+  localparam int KEPT_W       = RECORD_W - SLOT_W + SLOT_INDEX_W;
+  localparam int STORED_W     = 2 * KEPT_W;
+  localparam int OUT_DEPTH    = 16;
+  localparam int OUT_W        = $clog2(OUT_DEPTH);
+  localparam int WRITE_DEPTH  = 4;
+  localparam int WRITE_W      = $clog2(WRITE_DEPTH);
 
   typedef struct packed {
     logic [CELL_W-1:0] pointer;
@@ -78,13 +81,34 @@ module splice_unit
     return row[RECORD_W*r + RECORD_W - 1];
   endfunction
 
+  // Rows are registered without the slot bits above SLOTS, and codewords
+  // without their padding, and those zeros are put back after the register.
+  // A register that only ever loads 0 keeps a random start value in the
+  // hierarchical netlist but is folded to 0 when the design is flattened.
+  function automatic logic [STORED_W-1:0] row_store(input logic [ROW_W-1:0] row);
+    logic [STORED_W-1:0] result;
+    for (int r = 0; r < 2; r++) begin
+      result[KEPT_W*r +: KEPT_W] = {row[RECORD_W*r + SLOT_W +: CELL_W + 1], row[RECORD_W*r +: SLOT_INDEX_W]};
+    end
+    return result;
+  endfunction
+
+  function automatic logic [ROW_W-1:0] row_load(input logic [STORED_W-1:0] stored);
+    logic [ROW_W-1:0] result;
+    for (int r = 0; r < 2; r++) begin
+      result[RECORD_W*r +: RECORD_W] = {stored[KEPT_W*r + SLOT_INDEX_W +: CELL_W + 1], SLOT_W'(stored[KEPT_W*r +: SLOT_INDEX_W])};
+    end
+    return result;
+  endfunction
+
   logic stopped_q;
 
   // ==========================================================================
   // Incoming row
   // ==========================================================================
-  logic             in_valid;
-  logic [ROW_W-1:0] in_row;
+  logic                in_valid;
+  logic [ROW_W-1:0]    in_row;
+  logic [STORED_W-1:0] in_stored;
 
   always_comb begin
     in_valid = (|record_valid) & ~stopped_q;
@@ -95,6 +119,8 @@ module splice_unit
     end
   end
 
+  assign in_stored = row_store(in_row);
+
   // ==========================================================================
   // Journal control
   // ==========================================================================
@@ -103,20 +129,21 @@ module splice_unit
   // pairs. A read and a write never share a cycle, so neither macro sees
   // both. The staging row waits for its partner and goes straight to the
   // output buffer when the macros and the read pipeline are empty.
-  logic               stage_valid_q;
-  logic [ROW_W-1:0]   stage_row_q;
-  logic [ADDR_W:0]    pairs_q;
-  logic [ADDR_W-1:0]  write_ptr_q;
-  logic [ADDR_W-1:0]  read_ptr_q;
-  logic [ADDR_W-1:0]  land_ptr_q;
-  logic [3:0]         read_pipe_q;
-  logic [OUT_W:0]     out_level_q;
-  logic               room;
-  logic               bypass;
-  logic               pair_write;
-  logic               overflow;
-  logic               pair_read;
-  logic               landing;
+  logic                stage_valid_q;
+  logic [STORED_W-1:0] stage_row_q;
+  logic [ROW_W-1:0]    stage_row;
+  logic [ADDR_W:0]     pairs_q;
+  logic [ADDR_W-1:0]   write_ptr_q;
+  logic [ADDR_W-1:0]   read_ptr_q;
+  logic [ADDR_W-1:0]   land_ptr_q;
+  logic [3:0]          read_pipe_q;
+  logic [OUT_W:0]      out_level_q;
+  logic                room;
+  logic                bypass;
+  logic                pair_write;
+  logic                overflow;
+  logic                pair_read;
+  logic                landing;
 
   // The output buffer level counts its records plus four for every pair read
   // still in flight, so a read is only issued when its records will fit.
@@ -154,28 +181,32 @@ module splice_unit
 
   always_ff @(posedge clk) begin
     if (in_valid & ~stage_valid_q & ~bypass) begin
-      stage_row_q <= in_row;
+      stage_row_q <= in_stored;
     end
   end
+
+  assign stage_row = row_load(stage_row_q);
 
   // --------------------------------------------------------------------------
   // Journal macros
   // --------------------------------------------------------------------------
-  logic                                         mem_ce_q;
-  logic                                         mem_we_q;
-  logic [ADDR_W-1:0]                            mem_addr_q;
-  logic [JOURNAL_MACROS-1:0][JOURNAL_WIDTH-1:0] mem_wdata_q;
-  logic [JOURNAL_MACROS-1:0][JOURNAL_WIDTH-1:0] mem_rdata;
-  logic [JOURNAL_MACROS-1:0][JOURNAL_WIDTH-1:0] write_code;
-  logic [JOURNAL_MACROS-1:0][JOURNAL_DATA_W-1:0] read_data;
-  logic [JOURNAL_MACROS-1:0]                    read_corrected;
-  logic [JOURNAL_MACROS-1:0]                    read_bad;
+  logic                                           mem_ce_q;
+  logic                                           mem_we_q;
+  logic [ADDR_W-1:0]                              mem_addr_q;
+  logic [JOURNAL_MACROS-1:0][STORED_W-1:0]        mem_row_q;
+  logic [JOURNAL_MACROS-1:0][JOURNAL_CHECK_W-1:0] mem_check_q;
+  logic [JOURNAL_MACROS-1:0][JOURNAL_WIDTH-1:0]   mem_wdata;
+  logic [JOURNAL_MACROS-1:0][JOURNAL_WIDTH-1:0]   mem_rdata;
+  logic [JOURNAL_MACROS-1:0][JOURNAL_WIDTH-1:0]   write_code;
+  logic [JOURNAL_MACROS-1:0][JOURNAL_DATA_W-1:0]  read_data;
+  logic [JOURNAL_MACROS-1:0]                      read_corrected;
+  logic [JOURNAL_MACROS-1:0]                      read_bad;
 
   secded_enc #(
     .DATA_W  (JOURNAL_DATA_W),
     .CHECK_W (JOURNAL_CHECK_W)
   ) u_enc_even (
-    .data (row_data(stage_row_q)),
+    .data (row_data(stage_row)),
     .code (write_code[0])
   );
 
@@ -183,7 +214,7 @@ module splice_unit
     .DATA_W  (JOURNAL_DATA_W),
     .CHECK_W (JOURNAL_CHECK_W)
   ) u_enc_odd (
-    .data (row_data(in_row)),
+    .data (row_data(row_load(in_stored))),
     .code (write_code[1])
   );
 
@@ -202,8 +233,15 @@ module splice_unit
       mem_addr_q <= pair_write ? write_ptr_q : read_ptr_q;
     end
     if (pair_write) begin
-      mem_wdata_q <= write_code;
+      mem_row_q[0]   <= stage_row_q;
+      mem_row_q[1]   <= in_stored;
+      mem_check_q[0] <= write_code[0][JOURNAL_DATA_W +: JOURNAL_CHECK_W];
+      mem_check_q[1] <= write_code[1][JOURNAL_DATA_W +: JOURNAL_CHECK_W];
     end
+  end
+
+  for (genvar m = 0; m < JOURNAL_MACROS; m++) begin : g_wdata
+    assign mem_wdata[m] = {mem_check_q[m], row_data(row_load(mem_row_q[m]))};
   end
 
   sram_sp #(
@@ -215,7 +253,7 @@ module splice_unit
     .ce          (mem_ce_q),
     .we          (mem_we_q),
     .addr        (mem_addr_q),
-    .wdata       (mem_wdata_q[0]),
+    .wdata       (mem_wdata[0]),
     .rdata       (mem_rdata[0]),
     .bist_cmd    (bist_cmd),
     .bist_status (bist_status[0 +: mbist_pkg::BIST_STAT_W])
@@ -230,7 +268,7 @@ module splice_unit
     .ce          (mem_ce_q),
     .we          (mem_we_q),
     .addr        (mem_addr_q),
-    .wdata       (mem_wdata_q[1]),
+    .wdata       (mem_wdata[1]),
     .rdata       (mem_rdata[1]),
     .bist_cmd    (bist_cmd),
     .bist_status (bist_status[mbist_pkg::BIST_STAT_W +: mbist_pkg::BIST_STAT_W])
@@ -319,9 +357,9 @@ module splice_unit
     if (bypass) begin
       if (stage_valid_q) begin
         push_valid  = {in_valid & row_valid(in_row, 1), in_valid & row_valid(in_row, 0),
-                       row_valid(stage_row_q, 1), row_valid(stage_row_q, 0)};
+                       row_valid(stage_row, 1), row_valid(stage_row, 0)};
         push_record = {row_record(in_row, 1), row_record(in_row, 0),
-                       row_record(stage_row_q, 1), row_record(stage_row_q, 0)};
+                       row_record(stage_row, 1), row_record(stage_row, 0)};
       end else begin
         push_valid  = {2'b00, row_valid(in_row, 1), row_valid(in_row, 0)};
         push_record = {record_t'('0), record_t'('0), row_record(in_row, 1), row_record(in_row, 0)};
