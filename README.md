@@ -20,11 +20,18 @@ drawn by `make picture` (`flow/gds_picture.py`).
 
 ## Status
 
-**Not signed off.** The RTL was frozen at commit 337eb9c. One RTL change
-has followed, with its reason in its commit: ca17956, for a fault that the
-bench's held-splice case found (a fast release could send RESUME ahead of an
-owed splice write). It passes the bench, coverage and mutants, and has not
-been through the layout yet.
+**Not signed off.** The RTL was frozen at commit 337eb9c. Three RTL
+changes have followed, each with its reason in its commit:
+
+| Commit | Reason | Change |
+|---|---|---|
+| ca17956 | bench, held-splice case | a fast release waits for an owed splice write before RESUME |
+| e7e8481 | electrical: slew at the context collar | the context codeword of zero is a constant, not an encoder |
+| 268181b | rtl: random differences at the journal macro | journal and context registers hold only the bits that vary |
+
+Each passes the bench, coverage and mutants. ca17956 is in the layout of
+r10. e7e8481 has been through a trial to global route and the fix of
+268181b through a placement trial, each apart (runs/r10).
 
 Run r09, `make signoff` on a clean clone of 33c54ff (RTL of 337eb9c),
 placed, built the trees, routed with 0 router violations, and its ECO
@@ -33,7 +40,11 @@ miss, was stopped in its detailed routing, and the GDS, the sign-off run
 and the own scripts were then run by hand on the swapped database
 (runs/r09).
 
-Closed by that sign-off run: setup in every mode, clock slew and port skew,
+Run r10, `make signoff` on a clean clone of 301f8fc (RTL of ca17956), with
+the ECO's hold by threshold-voltage swaps, is the current full run
+(runs/r10).
+
+Closed by r09's sign-off run: setup in every mode, clock slew and port skew,
 routing (0 violations, opens or shorts), DRC, LVS, equivalence, crossings,
 structure, placement, macros, grid, parasitics, power and IR drop, and the
 constraints checks. Open, each in [signoff/pending](signoff/pending) with
@@ -76,10 +87,10 @@ scripts, on the ECO variant of r09.
 | Redirect latency | at most 5 cycles | 4 cycles, pin to pin | r09 signoff bench |
 | Migration cycles | at most 16 | 16 (worst of 353 migrations) | r09 signoff bench |
 | Events per cycle | 4 | 4.0, all four lanes every cycle for 12,000 cycles | r09 signoff bench |
-| Bench runs on RTL | all pass | 16 of 16 items on ca17956; 15 of 16 on the RTL of r09 (review) | signoff --only, ca17956; r09 |
+| Bench runs on RTL | all pass | 16 of 16 items on 268181b; 15 of 16 on the RTL of r09 (review) | signoff --only, 268181b; r09 |
 | Bench on the netlists | all pass | 22 of 24 items from random starts and all ones (review fails) | r09, 33c54ff |
-| Coverage | 90% of lines and branches | 99.4% lines, 97.1% branches, no exclusion | signoff --only, ca17956 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | signoff --only, ca17956 |
+| Coverage | 90% of lines and branches | 99.4% lines, 97.1% branches, no exclusion | signoff --only, 268181b |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | signoff --only, 268181b |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL, misses listed in signoff/pending | r09, 33c54ff |
 
 ## Use
