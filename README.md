@@ -99,10 +99,11 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-On a clean clone of a13240c with an empty environment and HOME it passed in
-18 minutes on 4 threads (SIGNOFF PARTIAL for lock, design, bench, coverage and mutants,
-XCHECK PASS, the flow through placement, `signoff run --early`, floorplan
-check 23 of 23).
+On a clean clone of 8ea50ab with an empty environment and HOME it passed in
+1,782 s on 4 threads at low priority beside a detailed routing job (SIGNOFF
+PARTIAL for lock, design, bench, coverage and mutants, XCHECK PASS, the flow
+through placement, `signoff run --early`, floorplan check 23 of 23). Alone,
+a13240c took 1,057 s.
 
 Other targets:
 
