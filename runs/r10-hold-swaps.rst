@@ -117,5 +117,10 @@ overflow. ``repair_design`` found 52 slew violations, the repair inserted
 Detailed route
 ==============
 
-Iteration 0 gave 34,202 violations and iteration 1 gave 7,551 (8 threads,
-33 GB). Iteration 2 was slower than r09's.
+Iterations 0 to 5 gave 34,202, 7,551, 6,258, 640, 153 and 40 violations
+(8 threads, 33 GB), in 4 h 47 min against r09's 3 h 01 min for all ten.
+Scratch jobs (the rtl check, two sign-off checks of the RTL fixes, the
+trial to global route and a CI run) shared the machine with it, each at a
+lower priority and at most 4 threads, and this run's routing was slower
+than r09's from iteration 1 on. When this record was written, routing was
+still going.
