@@ -122,5 +122,16 @@ Iterations 0 to 5 gave 34,202, 7,551, 6,258, 640, 153 and 40 violations
 Scratch jobs (the rtl check, two sign-off checks of the RTL fixes, the
 trial to global route and a CI run) shared the machine with it, each at a
 lower priority and at most 4 threads, and this run's routing was slower
-than r09's from iteration 1 on. When this record was written, routing was
-still going.
+than r09's from iteration 1 on. Iterations 6 and 7 left 17 violations, and
+the stubborn-tiles iteration 8 was at 50% after 26 minutes when this record
+was written, 5 h 31 min into routing.
+
+Not reached
+===========
+
+The run had not left detailed routing when this record was written, so the
+ECO with the hold swaps has not yet run on a routed database, and there is
+no sign-off run, own-check result or GDS of r10. ``make signoff`` will go
+on from the global-routed database when it is started again in the same
+build folder. The next full run should take the RTL of 268181b, so that the
+two fixes above go through the layout too, and run with nothing beside it.
