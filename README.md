@@ -43,7 +43,7 @@ and the own scripts were then run by hand on the swapped database
 Run r10, `make signoff` on a clean clone of 301f8fc (RTL of ca17956), with
 the ECO's hold by threshold-voltage swaps, had 17 router violations left
 after iteration 7 of detailed routing, 5.5 hours in, and has no sign-off
-result yet (runs/r10). The figures below are r09's.
+result yet (runs/r10). The layout figures below are r09's.
 
 Closed by r09's sign-off run: setup in every mode, clock slew and port skew,
 routing (0 violations, opens or shorts), DRC, LVS, equivalence, crossings,
