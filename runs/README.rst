@@ -23,7 +23,7 @@ r06   c95c15d, grid of r06          5_2_route     +0.11       0.00           +8.
 r07   337eb9c                       5_2_route     +4.6        0.00           +3.8        0         1,605    19,332
 r08   3539b77 (clean clone)         6_final       -50.8       -314.4         +2.1        0         0        9,886 cells
 r09   33c54ff (clean clone)         ECO swaps     +16.6       0.00           -2.8        0         0        9,848 cells
-r10   301f8fc (clean clone)         5_2_route     17 violations after iteration 7, still routing
+r10   301f8fc (clean clone)         ECO swaps     +20.5       0.00           +2.2        0         0        ECO view only
 ====  ============================  ============  ==========  =============  ==========  ========  =====  =============
 
 For r05 and r06 the figures are the flow's own after the clock tree and at

@@ -123,15 +123,35 @@ Scratch jobs (the rtl check, two sign-off checks of the RTL fixes, the
 trial to global route and a CI run) shared the machine with it, each at a
 lower priority and at most 4 threads, and this run's routing was slower
 than r09's from iteration 1 on. Iterations 6 and 7 left 17 violations, and
-the stubborn-tiles iteration 8 was at 50% after 26 minutes when this record
-was written, 5 h 31 min into routing.
+the stubborn-tiles iterations then reached 0 at about 06:50 UTC, some 6 h
+10 min after routing began.
+
+ECO
+===
+
+The ECO ran by itself on the routed database, in the functional SDC with
+the extracted SPEF in both corners:
+
+.. code-block:: text
+
+   eco: before, functional                 worst slack max 6.91   min -8.97
+   eco: after the setup swaps, functional  worst slack max 20.50  min -8.97
+   eco: hold swap round 0, 7 endpoints under the margin, 10 swaps kept
+   eco: 11 cells swapped in all
+   eco: after all swaps, functional        worst slack max 20.50  min 2.21
+   eco: worst hold slack 2.21 ps, functional and shift case values
+
+One swap to a faster Vt took setup from +6.9 to +20.5 ps, and ten swaps to a
+slower Vt took hold from -8.97 to +2.21 ps, read after the extracted SPEF
+was loaded again. The hold session with new buffers and rerouting was not
+needed. These are the ECO's own figures, which matched sign-off's on r09;
+sign-off has not yet judged r10.
 
 Not reached
 ===========
 
-The run had not left detailed routing when this record was written, so the
-ECO with the hold swaps has not yet run on a routed database, and there is
-no sign-off run, own-check result or GDS of r10. ``make signoff`` will go
-on from the global-routed database when it is started again in the same
-build folder. The next full run should take the RTL of 268181b, so that the
-two fixes above go through the layout too, and run with nothing beside it.
+When this record was written, ``make signoff`` was past the ECO and in its
+final report, GDS and views. There is no sign-off run, own-check result or
+GDS picture of r10 yet. The next full run should take the RTL of 268181b,
+so that the two fixes above go through the layout too, and run with nothing
+beside it.

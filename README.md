@@ -40,10 +40,11 @@ miss, was stopped in its detailed routing, and the GDS, the sign-off run
 and the own scripts were then run by hand on the swapped database
 (runs/r09).
 
-Run r10, `make signoff` on a clean clone of 301f8fc (RTL of ca17956), with
-the ECO's hold by threshold-voltage swaps, had 17 router violations left
-after iteration 7 of detailed routing, 5.5 hours in, and has no sign-off
-result yet (runs/r10). The layout figures below are r09's.
+Run r10, `make signoff` on a clean clone of 301f8fc (RTL of ca17956), routed
+to 0 violations in about 6 h 10 min. Its ECO swapped one cell for setup and
+ten to a slower Vt for hold, and read setup +20.5 ps and hold +2.21 ps in
+its extracted view, with no rerouting. Sign-off had not yet judged it when
+this was written (runs/r10). The layout figures below are r09's.
 
 Closed by r09's sign-off run: setup in every mode, clock slew and port skew,
 routing (0 violations, opens or shorts), DRC, LVS, equivalence, crossings,
