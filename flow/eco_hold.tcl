@@ -90,7 +90,7 @@ puts "eco: $swapped cells swapped in all"
 # Swaps can leave some nets with estimated wires in place of the extracted
 # ones, so the extracted view is read again before the figures that decide
 # the hold session.
-foreach corner [sta::scenes] { read_spef -corner $corner $spef }
+read_extracted $spef
 report_mode "after all swaps, functional"
 report_shift "after the swaps, shift case values"
 set hold [worst_hold]

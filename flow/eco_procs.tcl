@@ -44,6 +44,10 @@ proc read_functional_view {spef} {
   set ::clock_tree_built 1
   read_sdc $::env(QME_SDC)
   set_propagated_clock [all_clocks]
+  read_extracted $spef
+}
+
+proc read_extracted {spef} {
   foreach corner [sta::scenes] { read_spef -corner $corner $spef }
 }
 
