@@ -23,7 +23,7 @@ r06   c95c15d, grid of r06          5_2_route     +0.11       0.00           +8.
 r07   337eb9c                       5_2_route     +4.6        0.00           +3.8        0         1,605    19,332
 r08   3539b77 (clean clone)         6_final       -50.8       -314.4         +2.1        0         0        9,886 cells
 r09   33c54ff (clean clone)         ECO swaps     +16.6       0.00           -2.8        0         0        9,848 cells
-r10   301f8fc (clean clone)         ECO swaps     +20.5       0.00           +2.2        0         0        ECO view only
+r10   301f8fc (clean clone)         ECO swaps     +20.5       0.00           +2.2        0         0        not read
 ====  ============================  ============  ==========  =============  ==========  ========  =====  =============
 
 For r05 and r06 the figures are the flow's own after the clock tree and at
@@ -36,4 +36,6 @@ Records: ``r01-first-synthesis.rst``, ``r02-placed-trial.rst``,
 ``r09-eco-swaps.rst``, ``r10-hold-swaps.rst``. For r08 and r09 the
 figures are the sign-off command's on the routed database (setup at SS, hold
 worst of SS and FF, cell area without macros). The macros take 9,130 um2
-of each area.
+of each area. For r10 the figures are the ECO's own, in the functional SDC
+with the extracted SPEF in both corners; sign-off has not judged r10, and
+its router violations are the detailed router's last count.
