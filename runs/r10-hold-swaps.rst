@@ -150,8 +150,9 @@ sign-off has not yet judged r10.
 Not reached
 ===========
 
-When this record was written, ``make signoff`` was past the ECO and in its
-final report, GDS and views. There is no sign-off run, own-check result or
-GDS picture of r10 yet. The next full run should take the RTL of 268181b,
-so that the two fixes above go through the layout too, and run with nothing
-beside it.
+The ECO variant's final report and GDS were written (07:08 UTC), and the
+README's picture is drawn from that GDS by ``make picture``. When this
+record was written, ``make signoff`` was writing the timing views. There
+is no sign-off run or own-check result of r10, and the session's stop ends
+the run. The next full run should take the RTL of 268181b, so that the two
+fixes above go through the layout too, and run with nothing beside it.

@@ -15,8 +15,9 @@ contract is [doc/interface.rst](doc/interface.rst).
 
 ![Routed qme: macros in the north row, logic below and in the west](doc/qme_routed.png)
 
-Routed GDS of run r09 (clean clone of 33c54ff, ECO variant `base_eco`),
-drawn by `make picture` (`flow/gds_picture.py`).
+Routed GDS of run r10 (clean clone of 301f8fc, ECO variant `base_eco`, 0
+router violations, 11 threshold-voltage swaps), drawn by `make picture`
+(`flow/gds_picture.py`).
 
 ## Status
 
