@@ -75,13 +75,14 @@ eco: final
 # Hand-off views
 # ----------------------------------------------------------------------------
 # Each corner's timing view is written in a session of its own, because with
-# both corners loaded the fast view takes the slow clock-to-output delays.
+# both corners loaded the fast view takes the slow clock-to-output delays, and
+# from the final SDC without its driving cells (flow/views.tcl).
 # Hand-off, own checks and sign-off take the ECO variant.
 HANDOFF = build/handoff
 
 views: eco
-	$(ORFS_ECO) do-generate_abstract CORNERS=slow
-	$(ORFS_ECO) do-generate_abstract CORNERS=fast
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast
 
 handoff: views
 	mkdir -p $(HANDOFF)

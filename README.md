@@ -115,7 +115,7 @@ Other targets:
 | `make` | synthesis, floorplan, scan swap, placement and scan stitch (the placed database) |
 | `make cts`, `make route`, `make final` | later stages, each saving its database |
 | `make eco` | timing ECO on the routed database as the variant NAME_eco: threshold-voltage swaps, to a faster Vt for setup and to a slower one for hold, timed in the functional SDC with the shift case values (`flow/eco_hold.tcl`, `flow/eco_procs.tcl`, applied by `flow/eco_apply.py`), and hold buffers with incremental routing only for what the swaps leave (`flow/eco_hold_repair.tcl`) |
-| `make handoff` | GDS, database, netlist, SPEF, LEF, Liberty for SS and FF, chain order and SDCs in `build/handoff` |
+| `make handoff` | GDS, database, netlist, SPEF, LEF, Liberty for SS and FF, chain order and SDCs in `build/handoff`; each Liberty view is written in a session with only its corner loaded, from the final SDC without its driving cells (`flow/views.tcl`), so that a parent's own clock driver is not counted twice |
 | `make signoff` | everything above from a clean checkout, the own checks of the final netlist, and `signoff run` |
 | `make triage STAGE=5_1_grt` | timing of every mode at SS and FF, worst paths by unit |
 | `make ir STAGE=3_place` | static IR drop from the bump feed points |
