@@ -45,7 +45,11 @@ Run r10, `make signoff` on a clean clone of 301f8fc (RTL of ca17956), routed
 to 0 violations in about 6 h 10 min. Its ECO swapped one cell for setup and
 ten to a slower Vt for hold, and read setup +20.5 ps and hold +2.21 ps in
 its extracted view, with no rerouting. Sign-off had not yet judged it when
-this was written (runs/r10). The layout figures below are r09's.
+this was written (runs/r10). Run r11, `make signoff` on a clean clone of
+cd4aba0 (RTL of 268181b, so all three changes), reached 0 overflow and no
+slew violator at global route and was in detailed routing (93 violations
+after iteration 4) when this was written (runs/r11). The layout figures
+below are r09's.
 
 Closed by r09's sign-off run: setup in every mode, clock slew and port skew,
 routing (0 violations, opens or shorts), DRC, LVS, equivalence, crossings,
