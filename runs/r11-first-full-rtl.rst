@@ -27,8 +27,10 @@ clock tree               4,765 + 5 hold buffers, setup +50.66 ps,
 global route             0 overflow, 37 slew violations repaired to 0,
                          514 hold buffers, setup +48.95 ps,
                          19,308 um2 at 55% utilization
-detailed route           33,413, 7,102, 6,004, 435, 93 violations after
-                         iterations 0 to 4 (52, 68, 68, 55, 28 minutes)
+detailed route           33,413, 7,102, 6,004, 435, 93, 22, 22 violations
+                         after iterations 0 to 6 (52, 68, 68, 55, 28, 10
+                         and 10 minutes), then the stubborn-tiles
+                         iteration
 =======================  ================================================
 
 The slew repair at global route left no violator, where r09 had 12 pins
