@@ -24,7 +24,7 @@ r07   337eb9c                       5_2_route     +4.6        0.00           +3.
 r08   3539b77 (clean clone)         6_final       -50.8       -314.4         +2.1        0         0        9,886 cells
 r09   33c54ff (clean clone)         ECO swaps     +16.6       0.00           -2.8        0         0        9,848 cells
 r10   301f8fc (clean clone)         ECO swaps     +20.5       0.00           +2.2        0         0        not read
-r11   cd4aba0 (clean clone)         5_2_route     +48.95      0.00           +10.0       0         22 (it6) 19,308
+r11   cd4aba0 (clean clone)         5_2_route     +48.95      0.00           +10.0       0         7 (stopped) 19,308
 ====  ============================  ============  ==========  =============  ==========  ========  =====  =============
 
 For r05 and r06 the figures are the flow's own after the clock tree and at
@@ -41,4 +41,4 @@ of each area. For r10 the figures are the ECO's own, in the functional SDC
 with the extracted SPEF in both corners; sign-off has not judged r10, and
 its router violations are the detailed router's last count.
 For r11 the figures are the flow's own at global route, and the DRC
-column is the detailed router's count after iteration 6, while it ran.
+column is the detailed router's count in its stubborn-tiles iteration when the run was stopped.

@@ -30,7 +30,8 @@ global route             0 overflow, 37 slew violations repaired to 0,
 detailed route           33,413, 7,102, 6,004, 435, 93, 22, 22 violations
                          after iterations 0 to 6 (52, 68, 68, 55, 28, 10
                          and 10 minutes), then the stubborn-tiles
-                         iteration
+                         iteration, at 7 violations after 82 minutes
+                         and 80% of its tiles
 =======================  ================================================
 
 The slew repair at global route left no violator, where r09 had 12 pins
@@ -43,5 +44,8 @@ Not reached when written
 ========================
 
 The ECO, the final report, the views, the own checks and the sign-off run
-were still ahead, so none of the rows in ``signoff/pending`` is judged by
-this run yet.
+were still ahead when the run was stopped in the stubborn-tiles iteration,
+so none of the rows in ``signoff/pending`` is judged by this run. Routing
+took about 6 h 30 min to that point, against 3 h 01 min for all of r09, so
+the router's pace, not the stages after it, now decides whether
+``make signoff`` can run through in one go.
