@@ -1,8 +1,8 @@
 .. ===========================================================================
-.. r11-first-full-rtl.rst : all three RTL fixes through the layout
+.. r11-first-full-rtl.rst : all three RTL fixes to detailed routing
 .. ===========================================================================
 
-r11: The RTL of 268181b through the layout
+r11: The RTL of 268181b to detailed routing
 ==========================================
 
 ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` was started on a clean
