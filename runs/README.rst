@@ -11,21 +11,21 @@ gives, for each, the stage reached and its worst figures at SS (setup, func
 mode) and at FF (hold, worst mode), with the area of the cells and macros
 (synthesis for r01, global route from r05 on, detailed placement otherwise).
 
-====  ============================  ============  ==========  =============  ==========  ========  =====  =============
-Run   Commit                        Stage         WNS (ps)    TNS (ps)       Hold (ps)   Overflow  DRC    Area (um2)
-====  ============================  ============  ==========  =============  ==========  ========  =====  =============
-r01   888f7e8 (SLOTS 64 and 32)     synthesis     not timed   not timed      not timed   none      none   17,100
-r02   copy before 888f7e8           4_cts         -2.6        -5.0           -19.2       0         none   17,700
-r03   13996d1                       5_1_grt       -2.3        -7.1           +9.0        0         none   18,110
-r04   13996d1, pins off M5 tracks   5_2_route     stopped     in iteration 1
-r05   cea2dee                       5_2_route     -0.02       -0.02          +3.1        0         see rec  19,219
-r06   c95c15d, grid of r06          5_2_route     +0.11       0.00           +8.1        0         see rec  19,145
-r07   337eb9c                       5_2_route     +4.6        0.00           +3.8        0         1,605    19,332
-r08   3539b77 (clean clone)         6_final       -50.8       -314.4         +2.1        0         0        9,886 cells
-r09   33c54ff (clean clone)         ECO swaps     +16.6       0.00           -2.8        0         0        9,848 cells
-r10   301f8fc (clean clone)         ECO swaps     +20.5       0.00           +2.2        0         0        not read
-r11   cd4aba0 (clean clone)         5_2_route     +48.95      0.00           +10.0       0         7        19,308
-====  ============================  ============  ==========  =============  ==========  ========  =====  =============
+====  ============================  ============  ==========  =============  ==========  ========  ========  =============
+Run   Commit                        Stage         WNS (ps)    TNS (ps)       Hold (ps)   Overflow  DRC       Area (um2)
+====  ============================  ============  ==========  =============  ==========  ========  ========  =============
+r01   888f7e8 (SLOTS 64 and 32)     synthesis     not timed   not timed      not timed   none      none      17,100
+r02   copy before 888f7e8           4_cts         -2.6        -5.0           -19.2       0         none      17,700
+r03   13996d1                       5_1_grt       -2.3        -7.1           +9.0        0         none      18,110
+r04   13996d1, pins off M5 tracks   5_2_route     stopped     in iter. 1
+r05   cea2dee                       5_2_route     -0.02       -0.02          +3.1        0         see rec   19,219
+r06   c95c15d, grid of r06          5_2_route     +0.11       0.00           +8.1        0         see rec   19,145
+r07   337eb9c                       5_2_route     +4.6        0.00           +3.8        0         1,605     19,332
+r08   3539b77 (clean clone)         6_final       -50.8       -314.4         +2.1        0         0         9,886 cells
+r09   33c54ff (clean clone)         ECO swaps     +16.6       0.00           -2.8        0         0         9,848 cells
+r10   301f8fc (clean clone)         ECO swaps     +20.5       0.00           +2.2        0         0         not read
+r11   cd4aba0 (clean clone)         5_2_route     +48.95      0.00           +10.0       0         7         19,308
+====  ============================  ============  ==========  =============  ==========  ========  ========  =============
 
 For r05 and r06 the figures are the flow's own after the clock tree and at
 global route; for r07 they are from ``make triage`` at global route, and its
@@ -35,8 +35,9 @@ Records: ``r01-first-synthesis.rst``, ``r02-placed-trial.rst``,
 ``r03-route-attempt.rst``, ``r04-pin-access.rst``, ``r05-first-route.rst``,
 ``r07-frozen-rtl.rst`` (with r06), ``r08-pin-tracks.rst``,
 ``r09-eco-swaps.rst``, ``r10-hold-swaps.rst``,
-``r11-first-full-rtl.rst``. For r08 and r09 the figures are the sign-off command's on the routed database (setup at SS, hold
-worst of SS and FF, cell area without macros). The macros take 9,130 um2
+``r11-first-full-rtl.rst``. For r08 and r09 the figures are the sign-off
+command's on the routed database (setup at SS, hold worst of SS and FF,
+cell area without macros). The macros take 9,130 um2
 of each area. For r10 the figures are the ECO's own, in the functional SDC
 with the extracted SPEF in both corners; sign-off has not judged r10, and
 its router violations are the detailed router's last count.

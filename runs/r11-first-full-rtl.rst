@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 r11: The RTL of 268181b to detailed routing
-==========================================
+===========================================
 
 ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` was started on a clean
 clone of cd4aba0, which carries the RTL of 268181b (the fixes of ca17956,
