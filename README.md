@@ -48,8 +48,10 @@ its extracted view, with no rerouting. Sign-off had not yet judged it when
 this was written (runs/r10). Run r11, `make signoff` on a clean clone of
 cd4aba0 (RTL of 268181b, so all three changes), reached 0 overflow and no
 slew violator at global route, and was stopped in detailed routing at 7
-violations, in its last iteration after about 6 h 30 min (runs/r11). The
-layout figures below are r09's.
+violations, in its last iteration after about 6 h 30 min (runs/r11). Run
+r12, `make signoff` on a clean clone of fedc60c at 12 threads, routed to 0
+violations in 3 h 06 min, with the same figures as r11 up to global route
+(runs/r12). The layout figures below are r09's.
 
 Closed by r09's sign-off run: setup in every mode, clock slew and port skew,
 routing (0 violations, opens or shorts), DRC, LVS, equivalence, crossings,
