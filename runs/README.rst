@@ -25,7 +25,7 @@ r08   3539b77 (clean clone)         6_final       -50.8       -314.4         +2.
 r09   33c54ff (clean clone)         ECO swaps     +16.6       0.00           -2.8        0         0         9,848 cells
 r10   301f8fc (clean clone)         ECO swaps     +20.5       0.00           +2.2        0         0         not read
 r11   cd4aba0 (clean clone)         5_2_route     +48.95      0.00           +10.0       0         7         19,308
-r12   fedc60c (clean clone)         5_2_route     +48.95      0.00           +10.0       0         0         19,308
+r12   fedc60c (clean clone)         ECO swaps     +22.7       0.00           +3.3        0         0         9,808 cells
 ====  ============================  ============  ==========  =============  ==========  ========  ========  =============
 
 For r05 and r06 the figures are the flow's own after the clock tree and at
@@ -44,5 +44,5 @@ with the extracted SPEF in both corners; sign-off has not judged r10, and
 its router violations are the detailed router's last count.
 For r11 the figures are the flow's own at global route, and the DRC
 column is the detailed router's count in its stubborn-tiles iteration,
-where the run was stopped. For r12 the timing figures are the flow's own at
-global route and the DRC column is the detailed router's last count.
+where the run was stopped. For r12 the figures are the sign-off command's
+on the ECO variant, as for r08 and r09.

@@ -15,13 +15,14 @@ contract is [doc/interface.rst](doc/interface.rst).
 
 ![Routed qme: macros in the north row, logic below and in the west](doc/qme_routed.png)
 
-Routed GDS of run r10 (clean clone of 301f8fc, ECO variant `base_eco`, 0
-router violations, 11 threshold-voltage swaps), drawn by `make picture`
+Routed GDS of run r12 (clean clone of fedc60c, ECO variant `base_eco`, 0
+router violations, 5 threshold-voltage swaps), drawn by `make picture`
 (`flow/gds_picture.py`).
 
 ## Status
 
-**Not signed off.** The RTL was frozen at commit 337eb9c. Three RTL
+**Signed off: SIGNOFF PASS** from run r12 (runs/r12), on the ECO variant of a
+clean build of fedc60c. The RTL was frozen at commit 337eb9c. Three RTL
 changes have followed, each with its reason in its commit:
 
 | Commit | Reason | Change |
@@ -30,37 +31,16 @@ changes have followed, each with its reason in its commit:
 | e7e8481 | electrical: slew at the context collar | the context codeword of zero is a constant, not an encoder |
 | 268181b | rtl: random differences at the journal macro | journal and context registers hold only the bits that vary |
 
-Each passes the bench, coverage and mutants. ca17956 is in the layout of
-r10. e7e8481 has been through a trial to global route and the fix of
-268181b through a placement trial, each apart (runs/r10).
-
-Run r09, `make signoff` on a clean clone of 33c54ff (RTL of 337eb9c),
-placed, built the trees, routed with 0 router violations, and its ECO
-swapped one cell to SLVT for setup. The ECO's hold session, for a 2.8 ps
-miss, was stopped in its detailed routing, and the GDS, the sign-off run
-and the own scripts were then run by hand on the swapped database
-(runs/r09).
-
-Run r10, `make signoff` on a clean clone of 301f8fc (RTL of ca17956), routed
-to 0 violations in about 6 h 10 min. Its ECO swapped one cell for setup and
-ten to a slower Vt for hold, and read setup +20.5 ps and hold +2.21 ps in
-its extracted view, with no rerouting. Sign-off had not yet judged it when
-this was written (runs/r10). Run r11, `make signoff` on a clean clone of
-cd4aba0 (RTL of 268181b, so all three changes), reached 0 overflow and no
-slew violator at global route, and was stopped in detailed routing at 7
-violations, in its last iteration after about 6 h 30 min (runs/r11). Run
-r12, `make signoff` on a clean clone of fedc60c at 12 threads, routed to 0
-violations in 3 h 06 min, with the same figures as r11 up to global route
-(runs/r12). The layout figures below are r09's.
-
-Closed by r09's sign-off run: setup in every mode, clock slew and port skew,
-routing (0 violations, opens or shorts), DRC, LVS, equivalence, crossings,
-structure, placement, macros, grid, parasitics, power and IR drop, and the
-constraints checks. Open, each in [signoff/pending](signoff/pending) with
-its figure: the review run on the RTL and netlists of r09 (the fault fixed
-in ca17956, listed under gatesim, because bench, coverage and mutants pass
-on ca17956), hold at FF by 2.8 ps at one macro input, slew at 12 pins, and
-the random RTL comparison.
+Run r12 is `make signoff NUM_CORES=12` on a clean clone of fedc60c, which
+carries all three. It routed to 0 violations in 3 h 06 min, its ECO swapped
+two cells to a faster Vt for setup and three to a slower Vt for hold with no
+rerouting, and every own script passed. Its sign-off run passed every
+design item but ended SIGNOFF FAIL, because the four rows then pending
+(gatesim, rtl, slack and electrical) no longer had anything failing under
+them. The rows were removed in 815d4c5, and `make signoff` was run again in
+the same clone at that commit. With synthesis to routing up to date, it
+repeated the ECO, the views, the hand-off, the own scripts and the sign-off,
+and ended SIGNOFF PASS. Runs r09 to r11 and their misses are in runs/.
 
 The project needs the installed `signoff` command as its sign-off; only its
 verdict SIGNOFF PASS counts as signed off. The project's own scripts cover
@@ -70,37 +50,40 @@ what it does not measure: scan shift through all 16 chains
 (`scripts/bist_tap_sim.py`, which also gives the BIST workload's activity
 for `flow/ir.tcl`), the floorplan and scan targets
 (`scripts/check_floorplan.py`) and the Vt mix (`scripts/vt_mix.py`). All of
-them passed on the final netlist and database of r09.
+them passed on the final netlist and database of r12.
 
 ## Targets and results
 
 Each figure names the run that made it; the runs are listed in
-[runs/README.rst](runs/README.rst). The r09 figures are from the sign-off
+[runs/README.rst](runs/README.rst). The r12 figures are from the sign-off
 command (extracted parasitics, SS for setup, SS and FF for hold) and the own
-scripts, on the ECO variant of r09.
+scripts, on the ECO variant of r12. The fakeram macros have typical-only timing
+views and abstract layouts, and their power is the specification's figure,
+so the slack of paths through a macro, the power and the IR drop are
+estimates.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Cells (planned size) | about 50,000 | 66,817 synthesized with SLOTS = 32, macros included (95,399 with 64) | r09, 33c54ff; r01 |
+| Cells (planned size) | about 50,000 | 66,446 synthesized with SLOTS = 32, macros included (95,399 with 64) | r12, fedc60c; r01 |
 | SLOTS | 32 to 64, nearest the size | 32 | r01 |
-| Setup WNS at SS, func and bist | >= 0 | +16.6 ps | r09, 33c54ff |
-| Hold WNS, every mode, SS and FF | >= 0 | -2.8 ps at FF in func and shift (1 endpoint, `u_mem_node0` `ce_in`), -0.4 ps in bist; +15.6 ps at SS | r09, 33c54ff |
-| Router violations | 0 | 0 after the last iteration | r09, 33c54ff |
-| DRC, LVS | clean | deck PASS (258 rules, 76 of 378 windows), LVS PASS | r09, 33c54ff |
-| Outline | 2:1, 52% start | 268.92 x 134.46 um, 52.8% at the floorplan | r09, 33c54ff |
-| Scan chains | 16, within 1% | 16 of 621 to 622 flops (0.16%), 1 lockup; shift simulation of the final netlist PASS | r09, 33c54ff |
-| BIST through the TAP | all nine macros pass | PASS on the final netlist | r09, 33c54ff |
-| SLVT share | at most 35% | 16.1% of all cells, fill included | r09, 33c54ff |
-| Signal layers | M1 to M7 | no net above M7 | r09, 33c54ff |
-| Static IR drop | at most 2.4% at the workload | 0.98% VDD, 0.84% VSS at the bench workload (76.5 mW, signoff); 0.96% / 0.75% at the BIST workload (75.8 mW, own script) | r09, 33c54ff |
-| Redirect latency | at most 5 cycles | 4 cycles, pin to pin | r09 signoff bench |
-| Migration cycles | at most 16 | 16 (worst of 353 migrations) | r09 signoff bench |
-| Events per cycle | 4 | 4.0, all four lanes every cycle for 12,000 cycles | r09 signoff bench |
-| Bench runs on RTL | all pass | 16 of 16 items on 268181b; 15 of 16 on the RTL of r09 (review) | signoff --only, 268181b; r09 |
-| Bench on the netlists | all pass | 22 of 24 items from random starts and all ones (review fails) | r09, 33c54ff |
-| Coverage | 90% of lines and branches | 99.4% lines, 97.1% branches, no exclusion | signoff --only, 268181b |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | signoff --only, 268181b |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, misses listed in signoff/pending | r09, 33c54ff |
+| Setup WNS at SS, func and bist | >= 0 | +22.7 ps (+149.3 ps in shift) | r12, fedc60c |
+| Hold WNS, every mode, SS and FF | >= 0 | +3.3 ps at FF in every mode; +9.4 ps at SS | r12, fedc60c |
+| Router violations | 0 | 0 after iteration 10 | r12, fedc60c |
+| DRC, LVS | clean | deck PASS (258 rules, 76 of 378 windows), LVS PASS | r12, fedc60c |
+| Outline | 2:1, 52% start | 268.92 x 134.46 um, 52.8% at the floorplan | r12, fedc60c |
+| Scan chains | 16, within 1% | 16 of 619 to 620 flops (0.16%), 1 lockup; shift simulation of the final netlist PASS | r12, fedc60c |
+| BIST through the TAP | all nine macros pass | PASS on the final netlist | r12, fedc60c |
+| SLVT share | at most 35% | 16.5% of all cells, fill included | r12, fedc60c |
+| Signal layers | M1 to M7 | no net above M7 | r12, fedc60c |
+| Static IR drop | at most 2.4% at the workload | 0.98% VDD, 0.87% VSS at the bench workload (76.3 mW, signoff); 0.96% / 0.93% at the BIST workload (75.5 mW, own script) | r12, fedc60c |
+| Redirect latency | at most 5 cycles | 4 cycles, pin to pin | r12 signoff bench |
+| Migration cycles | at most 16 | 16 (worst of 353 migrations) | r12 signoff bench |
+| Events per cycle | 4 | 4.0, all four lanes every cycle for 12,000 cycles | r12 signoff bench |
+| Bench runs on RTL | all pass | 16 of 16 items | r12, fedc60c |
+| Bench on the netlists | all pass | 24 of 24 items, synthesized and final, from seeds 1 to 3 and all ones | r12, fedc60c |
+| Coverage | 90% of lines and branches | 99.4% lines, 97.1% branches, no exclusion | r12, fedc60c |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | r12, fedc60c |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | r12, fedc60c (rerun at 815d4c5) |
 
 ## Use
 
@@ -122,7 +105,7 @@ Other targets:
 | `make cts`, `make route`, `make final` | later stages, each saving its database |
 | `make eco` | timing ECO on the routed database as the variant NAME_eco: threshold-voltage swaps, to a faster Vt for setup and to a slower one for hold, timed in the functional SDC with the shift case values (`flow/eco_hold.tcl`, `flow/eco_procs.tcl`, applied by `flow/eco_apply.py`), and hold buffers with incremental routing only for what the swaps leave (`flow/eco_hold_repair.tcl`) |
 | `make handoff` | GDS, database, netlist, SPEF, LEF, Liberty for SS and FF, chain order and SDCs in `build/handoff`; each Liberty view is written in a session with only its corner loaded, from the final SDC without its driving cells (`flow/views.tcl`), so that a parent's own clock driver is not counted twice |
-| `make signoff` | everything above from a clean checkout, the own checks of the final netlist, and `signoff run` |
+| `make signoff` | everything above from a clean checkout, the own checks of the final netlist, and `signoff run` (4 h 21 min with `NUM_CORES=12` in r12, router peak 36.7 GB) |
 | `make triage STAGE=5_1_grt` | timing of every mode at SS and FF, worst paths by unit |
 | `make ir STAGE=3_place` | static IR drop from the bump feed points |
 | `make picture` | routed layout picture from the final GDS |
