@@ -36,10 +36,10 @@ Records: ``r01-first-synthesis.rst``, ``r02-placed-trial.rst``,
 ``r03-route-attempt.rst``, ``r04-pin-access.rst``, ``r05-first-route.rst``,
 ``r07-frozen-rtl.rst`` (with r06), ``r08-pin-tracks.rst``,
 ``r09-eco-swaps.rst``, ``r10-hold-swaps.rst``,
-``r11-first-full-rtl.rst``, ``r12-clean-build.rst``. For r08 and r09 the figures are the sign-off
-command's on the routed database (setup at SS, hold worst of SS and FF,
-cell area without macros). The macros take 9,130 um2
-of each area. For r10 the figures are the ECO's own, in the functional SDC
+``r11-first-full-rtl.rst``, ``r12-clean-build.rst``. For r08 and r09 the
+figures are the sign-off command's on the routed database (setup at SS, hold
+worst of SS and FF, cell area without macros). The macros take 9,130 um2 of
+each area. For r10 the figures are the ECO's own, in the functional SDC
 with the extracted SPEF in both corners; sign-off has not judged r10, and
 its router violations are the detailed router's last count.
 For r11 the figures are the flow's own at global route, and the DRC

@@ -18,18 +18,19 @@ Stages
 The table gives the flow's own figures at each stage (SS setup, worst hold of
 SS and FF, estimated or global-routed wires) and each stage's time.
 
-=======================  ===============================================  =========
+=======================  ===============================================  ==========
 Stage                    Figure                                           Time
-=======================  ===============================================  =========
-synthesis                as r11 (66,455 cells, 17,502 um2)                2 min
+=======================  ===============================================  ==========
+synthesis                66,455 cells, 17,502 um2 in the flow's count     2 min
+                         (66,446 in sign-off's), as r11
 scan                     9,912 scan flops in 16 chains, 1 lockup latch    2 min
 placement                                                                 10 min
 clock tree               4,765 + 5 hold buffers, setup +50.66 ps,         6 min
                          hold +9.90 ps, as r11
 global route             0 overflow, 37 slew violations repaired,         10 min
                          514 hold buffers, 19,308 um2 at 55%, as r11
-detailed route           0 violations after 11 iterations, peak 36.7 GB   3 h 06
-=======================  ===============================================  =========
+detailed route           0 violations after 11 iterations, peak 36.7 GB   3 h 06 min
+=======================  ===============================================  ==========
 
 Every figure up to global routing repeats r11's, which ran at 8 threads, so
 the thread count did not change the result.
@@ -102,35 +103,14 @@ Sign-off
 
 ``signoff run signoff/qme.toml -D variant=base_eco --record`` took 15
 minutes and ended ``SIGNOFF FAIL``, with 24 groups passed, 4 h 21 min after
-``make signoff`` had started. Each of the four
-failed groups (gatesim, rtl, slack and electrical) passed every item of its
-own and failed only on its pending row:
+``make signoff`` had started. Each of the four failed groups (gatesim, rtl,
+slack and electrical) passed every item of its own and failed only on its
+pending row:
 
 .. code-block:: text
 
    FAIL  slack        69 of 70 items passed
          fail pending/*: nothing fails under the pending row qme:slack: remove the row
-
-So the three RTL changes and the hold swaps closed every miss of r09. The
-rows were removed in 815d4c5, the clone was pulled to that commit, and
-``make signoff`` was run again in it. With synthesis to routing up to date,
-it ran the ECO, the views, the hand-off, the own checks and the sign-off
-again in 36 minutes. The ECO made the same five swaps, every own script
-passed again, and the sign-off run ended:
-
-.. code-block:: text
-
-   SIGNOFF PASS qme: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-
-Its figures in ``runs/signoff.csv`` are those of the first run; only the
-time of the RTL simulation differs. The notes of the run that qualify the
-pass are that timing through the fakeram macros rests on their
-typical-only views, their power on the specification's figures, and their
-layout on LEF abstracts in DRC and LVS, and that 159 of 31,137 compare
-points of the RTL comparison rest on 20,000 random cycles, not a proof.
-Detailed routing from a clean checkout takes about three hours at 12
-threads, so a full ``make signoff`` fits inside one working day but not in
-CI.
 
 The sign-off figures of the first run, on the ECO variant:
 
@@ -156,6 +136,28 @@ coverage                       99.4% lines, 97.1% branches
 mutants                        30 of 30, 20 of 20 in control
 cell area                      9,808 um2 without macros
 =============================  ==============================================
+
+So the three RTL changes and the hold swaps closed every miss of r09. The
+rows were removed in 815d4c5, the clone was pulled to that commit, and
+``make signoff`` was run again in it. With synthesis to routing up to date,
+it ran the ECO, the views, the hand-off, the own checks and the sign-off
+again in 36 minutes. The ECO made the same five swaps, every own script
+passed again, and the sign-off run ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS qme: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures in ``runs/signoff.csv`` are those of the first run, and only the
+time of the RTL simulation differs. The notes of the run that qualify the
+pass are that timing through the fakeram macros rests on their
+typical-only views, their power on the specification's figures, and their
+layout on LEF abstracts in DRC and LVS, and that 159 of 31,137 compare
+points of the RTL comparison rest on 20,000 random cycles, not a proof.
+Detailed routing from a clean checkout takes about three hours at 12
+threads, so a full ``make signoff`` fits inside one working day but not in
+CI. A single ``make signoff`` from an empty ``build/`` with the emptied
+pending list has not been run.
 
 Before and after
 ================

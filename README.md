@@ -40,7 +40,10 @@ design item but ended SIGNOFF FAIL, because the four rows then pending
 them. The rows were removed in 815d4c5, and `make signoff` was run again in
 the same clone at that commit. With synthesis to routing up to date, it
 repeated the ECO, the views, the hand-off, the own scripts and the sign-off,
-and ended SIGNOFF PASS. Runs r09 to r11 and their misses are in runs/.
+and ended SIGNOFF PASS. Nothing is open in [signoff/pending](signoff/pending).
+A single `make signoff` from an empty `build/` with the emptied list has not
+been run, and hold at FF passes by 3.3 ps. Runs r09 to r11 and their misses
+are in runs/.
 
 The project needs the installed `signoff` command as its sign-off; only its
 verdict SIGNOFF PASS counts as signed off. The project's own scripts cover
