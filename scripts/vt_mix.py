@@ -1,23 +1,25 @@
 # =============================================================================
-# vt_mix.py : share of SLVT cells in a database, against the 35% limit
+# vt_mix.py : threshold-voltage mix of the logic cells
 # =============================================================================
-"""Count standard cells by threshold flavour: openroad -python -exit vt_mix.py DB [LIMIT_PCT].
+"""Share of each threshold flavour among logic cells: openroad -python -exit vt_mix.py DB [LIMIT_PCT].
 
-Macros, tap and end cells are left out of the count. Exit status 1 when the
-SLVT share is over the limit or no cell was found.
+Only cells with a logic function count. Macros, filler, decap, tap and end
+cells are left out and listed. Exit status 1 when the SLVT share by count is
+over the limit, a cell has no known flavour, or no logic cell was found.
 """
 
 import sys
+from collections import Counter
 
-import odb
 from openroad import Design, Tech
 
 LIMIT_PCT = 35.0
 FLAVOURS = {"_SL": "SLVT", "_L": "LVT", "_R": "RVT"}
+PHYSICAL_PREFIXES = ("FILLER", "DECAP", "TAPCELL")
+PHYSICAL_TYPES = {"CORE_SPACER", "CORE_WELLTAP", "CORE_ANTENNACELL", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST"}
 
 
-def flavour(master):
-    name = master.getName()
+def flavour(name):
     for suffix, kind in FLAVOURS.items():
         if name.endswith(suffix):
             return kind
@@ -32,27 +34,51 @@ def main():
     tech = Tech()
     design = Design(tech)
     design.readDb(sys.argv[1])
-    counts = {kind: 0 for kind in FLAVOURS.values()}
-    other = 0
-    for inst in design.getBlock().getInsts():
+    block = design.getBlock()
+    micron = block.getDbUnitsPerMicron()
+
+    counts = Counter()
+    areas = Counter()
+    left_out = Counter()
+    unknown = Counter()
+    for inst in block.getInsts():
         master = inst.getMaster()
-        if master.isBlock() or master.getName().startswith("TAPCELL"):
+        name = master.getName()
+        if master.isBlock():
+            left_out["macro"] += 1
             continue
-        kind = flavour(master)
+        prefix = next((p for p in PHYSICAL_PREFIXES if name.startswith(p)), None)
+        if prefix is not None or master.getType() in PHYSICAL_TYPES:
+            left_out[(prefix or master.getType()).lower()] += 1
+            continue
+        kind = flavour(name)
         if kind is None:
-            other += 1
-        else:
-            counts[kind] += 1
-    total = sum(counts.values())
-    if total == 0:
-        print("VT MIX FAIL no standard cell found")
+            unknown[name] += 1
+            continue
+        counts[kind] += 1
+        areas[kind] += master.getWidth() * master.getHeight() / (micron * micron)
+
+    for kind, number in sorted(left_out.items()):
+        print(f"left out  {kind:12s} {number:7d}")
+    if unknown:
+        for name, number in sorted(unknown.items()):
+            print(f"VT MIX FAIL no flavour for {number} cells of {name}")
         sys.exit(1)
+    total = sum(counts.values())
+    total_area = sum(areas.values())
+    if total == 0:
+        print("VT MIX FAIL no logic cell found")
+        sys.exit(1)
+
+    print(f"{'flavour':8s} {'cells':>7s} {'share':>6s} {'area um2':>10s} {'share':>6s}")
+    for kind in FLAVOURS.values():
+        print(f"{kind:8s} {counts[kind]:7d} {100.0 * counts[kind] / total:5.1f}% "
+              f"{areas[kind]:10.1f} {100.0 * areas[kind] / total_area:5.1f}%")
     share = 100.0 * counts["SLVT"] / total
-    for kind, count in counts.items():
-        print(f"{kind:5s} {count:7d}  {100.0 * count / total:5.1f}%")
-    print(f"other {other:7d}  (not counted)")
+    area_share = 100.0 * areas["SLVT"] / total_area
     verdict = "PASS" if share <= limit else "FAIL"
-    print(f"VT MIX {verdict} SLVT {share:.1f}% of {total} cells, limit {limit:.0f}%")
+    print(f"VT MIX {verdict} SLVT {share:.1f}% of {total} logic cells ({area_share:.1f}% of their area), "
+          f"limit {limit:.0f}%")
     sys.exit(0 if verdict == "PASS" else 1)
 
 

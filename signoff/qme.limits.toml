@@ -94,3 +94,8 @@ max = 16
 [[goal]]
 figure = "bench_redirect_latency"
 max = 5
+
+# Outline at RTL freeze: 268.92 x 134.46 um die, aspect 2:1, 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 36160
