@@ -22,7 +22,7 @@ REPORTS   = $(WORK_HOME)/reports/asap7/qme/$(FLOW_VARIANT)
 FLOORPLAN = $(WORK_HOME)/floorplan/$(FLOW_VARIANT)
 
 .PHONY: all synth floorplan place cts route final eco views handoff plan ir congestion picture snapshot triage check-floorplan model bench early xcheck ci clean-flow \
-        scan-final xcheck-final bist-final vt-final check-final ir-bist own-final signoff
+        scan-final xcheck-final bist-final vt-final check-final ir-bist clock-final own-final signoff
 
 all: place
 
@@ -107,6 +107,15 @@ bist-final:
 vt-final:
 	openroad -python -exit scripts/vt_mix.py $(SIGNED)/6_final.odb
 
+# Clock tree figures at each corner, in a session of its own
+clock-final:
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=clock_slow CORNERS=slow \
+	  QME_CLOCK_DB=$(SIGNED)/6_final.odb QME_CLOCK_SPEF=$(SIGNED)/6_final.spef \
+	  QME_CLOCK_OUT=$(SIGNED_REPORTS)/clock_tree_slow.txt
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=clock_fast CORNERS=fast \
+	  QME_CLOCK_DB=$(SIGNED)/6_final.odb QME_CLOCK_SPEF=$(SIGNED)/6_final.spef \
+	  QME_CLOCK_OUT=$(SIGNED_REPORTS)/clock_tree_fast.txt
+
 check-final:
 	$(MAKE) --no-print-directory check-floorplan CHECKED_DB=$(SIGNED)/6_final.odb CHECK_REPORTS=$(SIGNED_REPORTS)
 
@@ -117,7 +126,7 @@ ir-bist: bist-final
 	  QME_IR_SDC=$(CURDIR)/flow/sdc/bist.sdc QME_IR_OUT=$(SIGNED_REPORTS)/ir_bist
 
 # Every own check runs, and the target fails at the end if any of them failed.
-OWN_CHECKS = scan-final xcheck-final vt-final check-final ir-bist
+OWN_CHECKS = scan-final xcheck-final vt-final check-final ir-bist clock-final
 
 own-final:
 	@failed=""; for check in $(OWN_CHECKS); do \
@@ -145,8 +154,11 @@ congestion:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/congestion.tcl RUN_LOG_NAME_STEM=congestion \
 	  QME_GRT_DB=$(RESULTS)/$(STAGE).odb QME_GRT_OUT=$(REPORTS)/congestion
 
+MACRO_LEFS = $(foreach macro,fakeram_256x128 fakeram7_64x256 fakeram_256x64 fakeram7_256x34,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+
 picture:
-	$(PYTHON_EXE) flow/gds_picture.py $(SIGNED)/6_final.gds $(SIGNED_REPORTS)/6_final.png
+	$(PYTHON_EXE) flow/gds_picture.py $(SIGNED)/6_final.gds $(SIGNED_REPORTS)/qme_routed.png $(MACRO_LEFS)
+	openroad -python -exit flow/placement_picture.py $(SIGNED)/6_final.odb $(SIGNED_REPORTS)/qme_units.png
 
 snapshot:
 	openroad -python -exit flow/snapshot.py dump $(RESULTS)/$(STAGE).odb $(REPORTS)/$(STAGE).json

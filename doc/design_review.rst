@@ -14,7 +14,8 @@ work started. Each finding is a failing case worked step by step through the
 plan. The plan was corrected where a fix is listed, and the specification
 carries the corrected design. Findings R1 to R15 come from the first review,
 grouped by ordinary operation, limits and mode changes, and budgets. Findings
-R16 to R20 come from a second reading of the corrected plan.
+R16 to R20 come from a second reading of the corrected plan, and R21 to R24
+from a reading of the signed-off layout of run r12.
 
 Severity is high when the case loses or misorders cells, hangs the engine or
 misses an exit criterion, medium when it weakens a test or a margin, and low
@@ -103,9 +104,11 @@ R11   Every fakeram has its pins on its west edge,    high    Orientations N and
       um per halo was left.                                                                                   row that does not fit
 R12   The macro row draws 29 mW in about 16,400 um2.  high    A wide M8 and M9 mesh, densest over the macro   ``flow/ir.tcl`` on the first
       With one point source per bump on a 50 um               row, with each bump modelled as its pad on the  placed database for both
-      checkerboard the static drop scaled to about            M9 straps. IR is checked first on the placed    workloads, sign-off IR check
-      6% against the 2.4% limit.                              database, and the risk stays open until that
-                                                              run.
+      checkerboard the static drop scaled to about            M9 straps. IR is checked first on the placed    workloads, sign-off IR check.
+      6% against the 2.4% limit.                              database.                                       Closed in r12: 0.98% VDD and
+                                                                                                              0.87% VSS at the bench workload,
+                                                                                                              0.96% and 0.93% at the BIST
+                                                                                                              workload
 R13   TCK was pulsed at 10 ns in shift, twice the     medium  In scan mode ``clock_mux`` clocks the TAP data  shift-mode timing of sign-off,
       rate that the requirements allow, and the               registers from ``clk``. TCK is 20 ns in every   ``scripts/scan_shift_sim.py`` (all
       limits fixed it there.                                  mode.                                           16 chains on the final netlist)
@@ -150,4 +153,35 @@ R19   After a core reset the queue manager still had  high    After the initiali
 R20   Case analysis held ``scan_en`` constant in      high    The shift mode leaves ``scan_en`` free and      shift-mode timing of sign-off
       every mode, so the scan-enable network,                 times it at 100 MHz for setup and hold,         (setup and hold from ``scan_en``),
       clock-gate SE pins included, was never timed.           clock-gate SE pins included.                    ``scripts/scan_shift_sim.py``
+====  ==============================================  ======  ==============================================  ==================================
+
+6 Review of the signed-off layout
+=================================
+
+The cases below were found in the layout, reports and scripts of run r12
+after it was signed off. They change no RTL.
+
+====  ==============================================  ======  ==============================================  ==================================
+No.   Failing case                                    Sev.    Fix or reason for none                          Covered by
+====  ==============================================  ======  ==============================================  ==================================
+R21   The Vt mix counted every cell of the routed     medium  ``scripts/vt_mix.py`` counts only cells with a  ``make vt-final`` in run r13, and
+      database. Of r12's 176,069 cells about                  logic function, lists the filler, decap, tap    the same script failing at a 10%
+      110,000 were filler, decap and tap cells, so            and macros that it leaves out, and gives each   limit on r12
+      the 16.5% SLVT share was not a share of logic           flavour's share by count and by area.
+      cells (17.6% of 72,009 logic cells on r12).
+R22   Hold at FF passed by 3.3 ps on a shift path     high    The ECO puts a delay cell in front of every     sign-off hold at FF in run r13,
+      (``g_slot[30].new_node_reg[3]`` to                      scan input, scan enable and lockup latch that   and the ECO log's count of delay
+      ``g_slot[17].new_node_reg[3]/SI``), and 238             is under 10 ps at FF. Functional paths stay at  cells
+      scan inputs were under 10 ps. A parent that             2 ps past zero (specification, section 10.7).
+      times the block flat or from its Liberty view
+      reads hold 4 to 6 ps worse than the block
+      alone, which would fail those paths.
+R23   Nothing reported the clock insertion delay,     medium  ``flow/clock_report.tcl`` reports insertion     ``make clock-final`` in run r13
+      although the chip's tree balances to it at              delay, skew, depth, buffers by level, the       (clock figures in the
+      each of the eight instances, nor where the              buffers under clock gates and the clock         specification, section 9.4)
+      clock buffers stand.                                    power share at both corners, as an own check
+                                                              of ``make signoff``.
+R24   The README picture showed mainly the M5 to M9   low     The picture hides the supply layers and         ``make picture`` on run r13
+      supply grid, so macros, channels and logic              outlines and names every macro, and a second
+      regions could not be told apart.                        picture colours the placement by unit.
 ====  ==============================================  ======  ==============================================  ==================================

@@ -1153,10 +1153,29 @@ same cycle.
 10.6 Cell count
 ---------------
 
-The plan estimated 50,000 cells at 64 slots. The first synthesis at 32 slots
-gives 62,765 cells, the nine macros included, of which 9,537 are flops. The
-count is reported against 50,000 at each synthesis. The locked ceiling of
-100,000 guards against runaway growth.
+The plan estimated 50,000 cells at 64 slots, of which 6,000 scan flops. The
+design is about 66,000 cells at 32 slots and 95,000 at 64, macros included.
+The table gives the measured counts.
+
+=====  ==============================================  ========  ============  ====
+SLOTS  Netlist                                         Cells     Flip-flops    Run
+=====  ==============================================  ========  ============  ====
+64     first synthesis, no scan                        95,399    about 13,500  r01
+32     first synthesis, no scan                        63,631    about 9,500   r01
+32     synthesis of the frozen RTL, sign-off's count   66,446    about 9,900   r12
+=====  ==============================================  ========  ============  ====
+
+The estimate was low for three reasons. Each slot holds far more state than
+the plan counted, because it keeps the queue, both nodes, the holding chain's
+head and tail, the marker and its owed splice and release writes in its own
+registers (section 3.4), so the freeze and splice units alone hold about
+8,000 flops at 64 slots. The hazard filter compares four lanes against every
+slot in one cycle, and ASAP7's cells map those comparators and the slot
+multiplexers into many two- and three-input gates. A mapping through ABC
+saved only 3% at 64 slots (r01), so the size is the design's, not the
+mapping's. ``SLOTS`` is therefore 32, the lowest accepted value and the one
+nearest the estimate. The count is reported against 50,000 at each synthesis,
+and the locked ceiling of 100,000 guards against runaway growth.
 
 10.7 Repair margins
 -------------------
@@ -1182,4 +1201,19 @@ setup, ECO                15 ps     extraction of the flow against sign-off's, o
                                     other than the worst
 hold, ECO                 2 ps      threshold-voltage swaps on the short paths, and the
                                     hold buffers only for what the swaps leave
+hold, ECO, shift paths    10 ps     a parent's flat timing read hold inside a block 4 to
+                                    6 ps worse than the block alone; r12 left 238 scan
+                                    inputs under 10 ps at FF, the worst at +3.3 ps
 ========================  ========  ====================================================
+
+Functional hold paths are held 2 ps past zero at both corners. A delay cell
+on a functional path takes setup slack from a path that also runs at 1 GHz,
+and the threshold-voltage swaps that mend most of them give only a few
+picoseconds each, so a wider margin there would cost setup and routing. A
+shift path ends at a scan input, a scan enable or a lockup latch, where a
+delay cell costs no function and only shift runs, at 100 MHz. Those paths are
+held 10 ps past zero at FF, with one ``BUFx2`` (RVT) in front of each input
+under the margin, so that the block keeps hold when a parent times it flat
+or from its Liberty view. The scan item of the requirements names shift hold
+at FF in the comparator region as a known risk, which is where r12's worst
+shift paths lie.

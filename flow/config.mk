@@ -102,6 +102,11 @@ export QME_ECO_SETUP_MARGIN = 15
 # endpoints that the swaps left.
 export QME_ECO_HOLD_MARGIN  = 2
 
+# Shift paths take delay cells up to 10 ps past zero at FF, the 4 to 6 ps
+# that a parent's flat timing read worse than the block alone, with room.
+export QME_ECO_SCAN_HOLD_MARGIN = 10
+export QME_ECO_SCAN_DELAY_CELL  = BUFx2_ASAP7_75t_R
+
 # ----------------------------------------------------------------------------
 # Final report
 # ----------------------------------------------------------------------------

@@ -31,6 +31,28 @@ repair_timing -hold -hold_margin $::env(QME_ECO_HOLD_MARGIN) -verbose
 shift_case_values 0
 
 # ----------------------------------------------------------------------------
+# Delay cells on the shift paths
+# ----------------------------------------------------------------------------
+# A delay cell in front of a scan input, scan enable or lockup latch costs no
+# function, so shift paths are held to a wider margin than the functional
+# ones. A parent that times the block from its views or flat can read hold a
+# few picoseconds worse than the block alone.
+set scan_margin $::env(QME_ECO_SCAN_HOLD_MARGIN)
+set delay_cell [lindex [get_lib_cells */$::env(QME_ECO_SCAN_DELAY_CELL)] 0]
+set delays 0
+for {set round 0} {$round < 3} {incr round} {
+  set pins [scan_hold_pins $scan_margin]
+  puts "eco: scan delay round $round, [llength $pins] shift-path endpoints under [format %.1f $scan_margin] ps"
+  if {[llength $pins] == 0} { break }
+  foreach pin $pins {
+    set name scan_hold_delay_[incr delays]
+    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $pin] -buffer_name $name -net_name ${name}_net
+  }
+}
+report_mode "after the scan delay cells, functional"
+report_shift "after the scan delay cells, shift case values"
+
+# ----------------------------------------------------------------------------
 # Legalization and incremental routing
 # ----------------------------------------------------------------------------
 # New and resized cells are legalized around the others, which stay put.
@@ -44,6 +66,14 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: [llength $changed] cells added or resized for hold"
+
+# A new cell that abuts a routed neighbour can take that neighbour's last pin
+# access point (DRT-1231), so new cells keep one site free on each side.
+set padded {}
+foreach inst $changed { lappend padded [sta::find_instance [$inst getName]] }
+if {[llength $padded] > 0} {
+  set_placement_padding -instances $padded -left 1 -right 1
+}
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
@@ -62,7 +92,35 @@ foreach inst $changed {
   }
 }
 global_route -end_incremental -allow_congestion -congestion_iterations 30
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -save_guide_updates -verbose 1
+
+# A pin left without an access point stops the router (DRT-1231), also on
+# nets that were not touched. Such pins are listed for the next attempt,
+# which removes their nets' wires as well.
+set unrouted $::env(RESULTS_DIR)/eco_unrouted_pins.txt
+if {[file exists $unrouted]} {
+  set listing [open $unrouted]
+  foreach pin [split [string trim [read $listing]] "\n"] {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} { set iterm [$block findITerm [string map {\\ ""} $pin]] }
+    if {$iterm eq "NULL"} { error "eco: no pin $pin in the database" }
+    set net [$iterm getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    puts "eco: wires of [$net getName] removed for the access of $pin"
+  }
+  close $listing
+}
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -save_guide_updates -verbose 1} message]
+set output [utl::teeStringEnd]
+if {$failed} {
+  set listing [open $unrouted a]
+  foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
+    puts $listing $pin
+  }
+  close $listing
+  error "eco: detailed routing failed: $message"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -51,6 +51,25 @@ proc read_extracted {spef} {
   foreach corner [sta::scenes] { read_spef -corner $corner $spef }
 }
 
+# Shift-path endpoints under the margin with the shift case values: scan
+# inputs and enables of the scan flops, and the lockup latches' data pins.
+proc scan_hold_pins {margin} {
+  shift_case_values 1
+  set ends [find_timing_paths -path_delay min -group_path_count 20000 -endpoint_path_count 1 -slack_max $margin]
+  set pins {}
+  foreach path_end $ends {
+    set pin [$path_end pin]
+    if {[$pin is_top_level_port]} { continue }
+    set port [get_property $pin lib_pin_name]
+    set cell [[[$pin instance] cell] name]
+    if {$port in {SI SE} || ([string match DLLx1_* $cell] && $port eq "D")} {
+      lappend pins [get_full_name $pin]
+    }
+  }
+  shift_case_values 0
+  return $pins
+}
+
 # ----------------------------------------------------------------------------
 # Hold swaps
 # ----------------------------------------------------------------------------

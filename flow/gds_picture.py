@@ -4,52 +4,163 @@
 # ============================================================================
 #
 # Usage:
-#   $PYTHON_EXE flow/gds_picture.py GDS PNG [WIDTH]
+#   $PYTHON_EXE flow/gds_picture.py GDS PNG MACRO_LEF... [--width PIXELS]
 
+import argparse
+import os
+import re
 import sys
 
+import klayout.db as db
 import klayout.lay as lay
 
-# Metal layers of the kit's GDS map (layer, datatype) and their colours;
-# M8 and M9 are drawn hollow so that the routing under them stays visible.
-METALS = [
-    ("M1", 19, 0, 0x3060c0, False),
-    ("M2", 20, 0, 0x30a040, False),
-    ("M3", 30, 0, 0xc03030, False),
-    ("M4", 40, 0, 0xc0a020, False),
-    ("M5", 50, 0, 0x8040c0, False),
-    ("M6", 60, 0, 0x20a0a0, False),
-    ("M7", 70, 0, 0xd06020, False),
-    ("M8", 80, 0, 0x606060, True),
-    ("M9", 90, 0, 0x202020, True),
+# GDS layers of the kit's map
+BOUNDARY = "235/0"
+BLOCKAGE = "31/0"
+PIN_M5   = "50/251"
+
+# Signal routing is drawn faint on M3 and M4 only. M1 and M2 carry the row
+# rails and M5 up the supply straps, which would hide the cells and macros.
+ROUTING = [
+    ("M3", 30, 0xf0d8d4),
+    ("M4", 40, 0xd8e2f0),
 ]
+PHYSICAL = ("FILLER", "DECAP", "TAPCELL")
+CELL_COLOUR = 0x9ca8ba
+
+MACRO_FRAME = 0x203060
+MACRO_FILL = 0xe4eaf4
+LABEL_COLOUR = 0x101828
+PIN_COLOUR = 0xd00000
+
+
+def sizes_from_lefs(paths):
+    sizes = {}
+    for path in paths:
+        text = open(path).read()
+        for name, width, height in re.findall(r"^MACRO\s+(\S+)\s*$.*?^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.S | re.M):
+            sizes[name] = (float(width), float(height))
+    return sizes
+
+
+def label(region, box, lines, dbu):
+    """Text as polygons, fitted into box and turned upright when the box is tall."""
+    generator = db.TextGenerator.default_generator()
+    upright = box.height() > box.width()
+    along, across = (box.height(), box.width()) if upright else (box.width(), box.height())
+    glyphs = [generator.text(line, dbu, 1.0, False, 0.01) for line in lines]
+    longest = max(text.bbox().width() for text in glyphs) * dbu
+    scale = min(0.9 * along / longest, 0.85 * across / len(lines), 6.0)
+    for number, text in enumerate(glyphs):
+        length = text.bbox().width() * dbu * scale
+        offset = ((len(lines) - 1) / 2 - number) * scale - 0.35 * scale
+        if upright:
+            trans = db.DCplxTrans(scale, 90, False, box.center().x - offset, box.center().y - length / 2)
+        else:
+            trans = db.DCplxTrans(scale, 0, False, box.center().x - length / 2, box.center().y + offset)
+        region.insert(text.transformed(db.CplxTrans(dbu).inverted() * trans * db.CplxTrans(dbu)))
 
 
 def main():
-    if len(sys.argv) not in (3, 4):
-        sys.exit("usage: gds_picture.py GDS PNG [WIDTH]")
-    width = int(sys.argv[3]) if len(sys.argv) == 4 else 2000
+    parser = argparse.ArgumentParser()
+    parser.add_argument("gds")
+    parser.add_argument("png")
+    parser.add_argument("lefs", nargs="+", metavar="MACRO_LEF")
+    parser.add_argument("--width", type=int, default=1200)
+    args = parser.parse_args()
+    for path in [args.gds] + args.lefs:
+        if not os.path.isfile(path):
+            sys.exit(f"gds_picture: no file {path}")
 
     view = lay.LayoutView()
+    index = view.load_layout(args.gds, True)
+    layout = view.cellview(index).layout()
+    top = layout.top_cell()
+    dbu = layout.dbu
+
+    # Macro outlines and labels
+    sizes = sizes_from_lefs(args.lefs)
+    outline_layer = layout.layer(1001, 0)
+    label_layer = layout.layer(1002, 0)
+    labels = db.Region()
+    macros = []
+    for inst in top.each_inst():
+        if inst.cell.name not in sizes:
+            continue
+        name = inst.property(1) or inst.cell.name
+        width, height = sizes[inst.cell.name]
+        box = inst.dcplx_trans * db.DBox(0, 0, width, height)
+        top.shapes(outline_layer).insert(box)
+        sram = name.split("/")[-2] if name.count("/") >= 2 else name
+        label(labels, box, [sram, inst.cell.name], dbu)
+        macros.append((name, inst.cell.name, box))
+    top.shapes(label_layer).insert(labels)
+    if not macros:
+        sys.exit(f"gds_picture: no instance of {', '.join(sorted(sizes))} in {args.gds}")
+
+    # Logic cells
+    cell_layer = layout.layer(1000, 0)
+    for inst in top.each_inst():
+        if "_ASAP7_" in inst.cell.name and not inst.cell.name.startswith(PHYSICAL):
+            top.shapes(cell_layer).insert(inst.dbbox())
+
+    # Pins, widened so that they show at picture scale
+    pin_layer = layout.layer(1003, 0)
+    boundary = layout.find_layer(db.LayerInfo.from_string(BOUNDARY))
+    die = top.dbbox_per_layer(boundary) if boundary is not None else db.DBox()
+    if die.empty():
+        sys.exit(f"gds_picture: no die boundary on {BOUNDARY} in {args.gds}")
+    depth = 2.5
+    pins = 0
+    pin_source = layout.find_layer(db.LayerInfo.from_string(PIN_M5))
+    for shape in top.shapes(pin_source).each() if pin_source is not None else []:
+        box = shape.dbbox()
+        centre = box.center()
+        if box.height() > box.width():
+            y = die.bottom if centre.y < die.center().y else die.top - depth
+            top.shapes(pin_layer).insert(db.DBox(centre.x - 0.3, y, centre.x + 0.3, y + depth))
+        else:
+            x = die.left if centre.x < die.center().x else die.right - depth
+            top.shapes(pin_layer).insert(db.DBox(x, centre.y - 0.3, x + depth, centre.y + 0.3))
+        pins += 1
+    if not pins:
+        sys.exit(f"gds_picture: no M5 pin in {args.gds}")
+
+    # Layer styles, later entries on top
+    styles = [(f"{layer}/0", name, colour, colour, 0, 1) for name, layer, colour in ROUTING]
+    styles += [("1000/0", "cell", CELL_COLOUR, CELL_COLOUR, 0, 0)]
+    styles += [
+        (BLOCKAGE, "placement blockage", 0xd09030, 0xd09030, 5, 1),
+        ("1001/0", "macro", MACRO_FRAME, MACRO_FILL, 0, 2),
+        ("1002/0", "label", LABEL_COLOUR, LABEL_COLOUR, 0, 1),
+        (BOUNDARY, "die", 0x000000, 0x000000, 1, 2),
+        ("1003/0", "pin", PIN_COLOUR, PIN_COLOUR, 0, 1),
+    ]
+    view.clear_layers()
+    for source, name, frame, fill, dither, width in styles:
+        props = lay.LayerPropertiesNode()
+        props.source = f"{source}@{index + 1}"
+        props.name = name
+        props.frame_color = frame
+        props.fill_color = fill
+        props.dither_pattern = dither
+        props.width = width
+        view.insert_layer(view.end_layers(), props)
+
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
-    index = view.load_layout(sys.argv[1], True)
+    view.set_config("text-visible", "false")
+    view.set_config("cell-box-visible", "false")
+    view.set_config("ghost-cells-visible", "false")
     view.max_hier()
-    view.clear_layers()
-    for name, layer, datatype, colour, hollow in METALS:
-        props = lay.LayerPropertiesNode()
-        props.source = f"{layer}/{datatype}@{index + 1}"
-        props.name = name
-        props.fill_color = colour
-        props.frame_color = colour
-        props.dither_pattern = 1 if hollow else 2
-        view.insert_layer(view.end_layers(), props)
-    view.zoom_fit()
+    margin = 0.01 * die.width()
+    view.zoom_box(die.enlarged(margin, margin))
+    height = int(args.width * (die.height() + 2 * margin) / (die.width() + 2 * margin))
+    view.save_image_with_options(args.png, args.width, height, 0, 3, 0, db.DBox(), False)
 
-    box = view.box()
-    height = int(width * box.height() / box.width())
-    view.save_image(sys.argv[2], width, height)
-    print(f"gds_picture: {sys.argv[2]} ({width} x {height})")
+    for name, master, box in macros:
+        print(f"gds_picture: macro {name:48s} {master:18s} {box}")
+    print(f"gds_picture: {len(macros)} macros, {pins} signal pins, {args.png} ({args.width} x {height})")
 
 
 if __name__ == "__main__":

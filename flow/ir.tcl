@@ -60,23 +60,37 @@ while {[gets $limits line] >= 0} {
 if {$limit_pct eq ""} { error "ir: no ir_drop_pct in the limits" }
 close $limits
 
+# Liberty gives a macro's pin power only, so the limits figure for its array
+# is added to it, as sign-off does.
 set macro_total 0.0
+set macro_list [open $::env(QME_IR_OUT)/macros.csv w]
+puts $macro_list "instance,master,liberty_mw,figure_mw"
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
   if {![[$inst getMaster] isBlock]} { continue }
   if {![dict exists $macro_mw $master]} { error "ir: no power for macro $master in the limits" }
-  set watts [expr {[dict get $macro_mw $master] * 1e-3}]
+  set liberty_w [lindex [sta::instance_power [sta::find_instance [$inst getName]] [sta::cmd_scene]] 3]
+  set figure_mw [dict get $macro_mw $master]
+  set watts [expr {$liberty_w + $figure_mw * 1e-3}]
   set_pdnsim_inst_power -inst [$inst getName] -power $watts
+  puts $macro_list [format "%s,%s,%.4f,%.4f" [$inst getName] $master [expr {$liberty_w * 1e3}] $figure_mw]
   set macro_total [expr {$macro_total + $watts}]
 }
+close $macro_list
 
 report_power > $::env(QME_IR_OUT)/power.rpt
 set report [open $::env(QME_IR_OUT)/power.rpt]
-set cells_w 0.0
+set total_w ""
+set liberty_macro_w ""
 while {[gets $report line] >= 0} {
-  if {[regexp {^Total\s+\S+\s+\S+\s+\S+\s+(\S+)} $line -> cells_w]} { break }
+  regexp {^Macro\s+\S+\s+\S+\s+\S+\s+(\S+)} $line -> liberty_macro_w
+  regexp {^Total\s+\S+\s+\S+\s+\S+\s+(\S+)} $line -> total_w
 }
 close $report
+if {$total_w eq "" || $liberty_macro_w eq ""} { error "ir: no Total or Macro line in power.rpt" }
+
+# The macros' Liberty power is already in macro_total.
+set cells_w [expr {$total_w - $liberty_macro_w}]
 
 # ----------------------------------------------------------------------------
 # Drop per rail
