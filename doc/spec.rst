@@ -1004,6 +1004,32 @@ leaf nearest the pin, so the macro is clocked at the leaf's level without
 loading the leaf. Hung on the leaf itself, the context macro's pin and wire
 raised the leaf's clock slew at its registers to 99 ps in run r08, against the 60 ps limit.
 
+The chip places the block once per pipe and balances its own tree to the
+block's insertion delay at ``clk``. ``flow/clock_report.tcl`` measures it on
+the final database with the extracted wires, one corner per session and
+without derates. The table gives the figures of run r12, from the clock
+edge at the pin through the SDC's ``BUFx4`` driving cell.
+
+=======  ======  ===========================  ===========================  ============  ==============
+Clock    Corner  Registers min/mean/max (ps)  Macros min/mean/max (ps)     Skew (ps)     Port regs skew
+=======  ======  ===========================  ===========================  ============  ==============
+clk      SS      267.6 / 321.6 / 356.8        323.2 / 370.6 / 410.5        89.2          50.5
+clk      FF      156.6 / 186.1 / 212.0        186.0 / 226.5 / 263.1        55.4          37.8
+tck      SS      230.3 / 247.2 / 258.4                                     28.2          25.9
+tck      FF      137.1 / 147.6 / 154.1                                     17.0          16.0
+=======  ======  ===========================  ===========================  ============  ==============
+
+The ``clk`` tree is 6 to 9 cells deep and holds 1,474 buffers and inverters
+for 9,790 register and 9 macro clock pins, and the ``tck`` tree 66 for 152
+registers. The 192 clock gates clock 12, 16 or 18 flops each, none fewer,
+yet 743 of the ``clk`` buffers stand below them, about four for each gate,
+because the tree builder gives every gated net a small tree of its own. The
+remaining 6,782 flops need only 390 buffers. The clock network takes 7.0%
+of the power at SS and 8.0% at FF with every input toggling at 0.2 of the
+clock rate. Driving each gate's flops directly or through one buffer could
+save about 500 buffers, so the gated nets' tree settings are the place to
+start a later power-recovery job, with the skew of each change checked.
+
 9.5 Power grid and IR drop
 --------------------------
 

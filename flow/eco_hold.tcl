@@ -104,20 +104,8 @@ puts "eco: [llength $scan_pins] shift-path endpoints under [format %.1f $::env(Q
 exec $::env(OPENROAD_EXE) -python -exit $::env(QME_ROOT)/flow/eco_apply.py \
   $::env(QME_ECO_SOURCE)/6_final.odb $swaps $::env(RESULTS_DIR)/6_1_fill.odb >@ stdout 2>@ stderr
 
-# A routing attempt that stops at pins without access points lists them,
-# and the session runs again from the swapped database.
 if {$hold < 0 || [llength $scan_pins] > 0} {
   set ::env(QME_ECO_SPEF) $spef
-  set unrouted $::env(RESULTS_DIR)/eco_unrouted_pins.txt
-  file delete $unrouted
-  for {set attempt 0} {$attempt < 4} {incr attempt} {
-    set listed [expr {[file exists $unrouted] ? [file size $unrouted] : 0}]
-    set failed [catch {exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) \
-      $::env(QME_ROOT)/flow/eco_hold_repair.tcl >@ stdout 2>@ stderr} message]
-    if {!$failed} { break }
-    if {![file exists $unrouted] || [file size $unrouted] == $listed || $attempt == 3} {
-      error "eco: hold session failed: $message"
-    }
-    puts "eco: hold session attempt $attempt stopped at pins without access, run again"
-  }
+  exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) \
+    $::env(QME_ROOT)/flow/eco_hold_repair.tcl >@ stdout 2>@ stderr
 }

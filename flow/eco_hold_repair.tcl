@@ -67,8 +67,8 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $changed] cells added or resized for hold"
 
-# A new cell that abuts a routed neighbour can take that neighbour's last pin
-# access point (DRT-1231), so new cells keep one site free on each side.
+# New cells keep one site free on each side, so that the pin access of their
+# routed neighbours stays as it was.
 set padded {}
 foreach inst $changed { lappend padded [sta::find_instance [$inst getName]] }
 if {[llength $padded] > 0} {
@@ -93,33 +93,45 @@ foreach inst $changed {
 }
 global_route -end_incremental -allow_congestion -congestion_iterations 30
 
-# A pin left without an access point stops the router (DRT-1231), also on
-# nets that were not touched. Such pins are listed for the next attempt,
-# which removes their nets' wires as well.
-set unrouted $::env(RESULTS_DIR)/eco_unrouted_pins.txt
-if {[file exists $unrouted]} {
-  set listing [open $unrouted]
-  foreach pin [split [string trim [read $listing]] "\n"] {
+# The router stopped on SE pins of untouched scan flops, on scan-enable nets
+# of 60 to 90 pins, that it could no longer reach through their old wires
+# (DRT-1231). Every scan-enable net and every other net of 40 pins or more
+# is therefore routed again.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} { continue }
+  set scan_enable 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SE" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      set scan_enable 1
+      break
+    }
+  }
+  if {$scan_enable || [$net getITermCount] + [$net getBTermCount] >= 40} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "eco: wires of $rerouted scan-enable and large nets removed"
+
+# A pin that still stops the router has its net's wires removed, and the
+# router runs again.
+for {set attempt 0} {$attempt < 8} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -save_guide_updates -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} { break }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+  if {[llength $pins] == 0 || $attempt == 7} { error "eco: detailed routing failed: $message" }
+  foreach {line pin} $pins {
     set iterm [$block findITerm $pin]
     if {$iterm eq "NULL"} { set iterm [$block findITerm [string map {\\ ""} $pin]] }
     if {$iterm eq "NULL"} { error "eco: no pin $pin in the database" }
     set net [$iterm getNet]
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    puts "eco: wires of [$net getName] removed for the access of $pin"
+    puts "eco: routing attempt $attempt stopped at $pin, wires of [$net getName] removed"
   }
-  close $listing
-}
-utl::teeStringBegin
-set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -save_guide_updates -verbose 1} message]
-set output [utl::teeStringEnd]
-if {$failed} {
-  set listing [open $unrouted a]
-  foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
-    puts $listing $pin
-  }
-  close $listing
-  error "eco: detailed routing failed: $message"
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
