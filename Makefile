@@ -22,7 +22,7 @@ REPORTS   = $(WORK_HOME)/reports/asap7/qme/$(FLOW_VARIANT)
 FLOORPLAN = $(WORK_HOME)/floorplan/$(FLOW_VARIANT)
 
 .PHONY: all synth floorplan place cts route final eco views handoff plan ir congestion picture snapshot triage check-floorplan model bench early xcheck ci clean-flow \
-        scan-final xcheck-final bist-final vt-final check-final ir-bist clock-final own-final signoff
+        scan-final xcheck-final bist-final vt-final check-final ir-bist clock-final own-final handoff-ir views-write views-check tap-map signoff
 
 all: place
 
@@ -80,22 +80,70 @@ eco: final
 # Hand-off, own checks and sign-off take the ECO variant.
 HANDOFF = build/handoff
 
+# The timing model leaves out the SDC's derates and gives one clock-to-output
+# delay, so each corner gets a late and an early view scaled to the block's
+# own derated arcs, and views-check compares them with the block again.
+VIEW_CORNERS = slow fast
+
 views: eco
-	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow
-	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast
+	$(MAKE) --no-print-directory views-write views-check
+
+views-write:
+	for corner in $(VIEW_CORNERS); do \
+	  $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner && \
+	  $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/views_arcs.tcl RUN_LOG_NAME_STEM=views_arcs_$$corner CORNERS=$$corner && \
+	  $(PYTHON) scripts/views_liberty.py $(SIGNED)/qme_$${corner}_model.lib $(SIGNED)/qme_$${corner}_arcs.csv \
+	    $(SIGNED)/qme_$$corner.lib $(SIGNED)/qme_$${corner}_early.lib || exit 1; \
+	done
+	openroad -python -exit scripts/views_lef.py $(SIGNED)/6_final.odb $(SIGNED)/qme_abstract.lef $(FLOORPLAN) \
+	  $(SIGNED)/qme.lef $(SIGNED_REPORTS)/views_lef.txt
+
+views-check:
+	for corner in $(VIEW_CORNERS); do \
+	  $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/views_timing.tcl RUN_LOG_NAME_STEM=views_timing_$$corner \
+	    CORNERS=$$corner QME_VIEWS_TIMING=$(SIGNED_REPORTS)/views_timing_$$corner.csv && \
+	  $(PYTHON) scripts/views_check.py $$corner $(SIGNED)/qme_$$corner.lib $(SIGNED)/qme_$${corner}_early.lib \
+	    $(SIGNED_REPORTS)/views_timing_$$corner.csv $(SIGNED_REPORTS)/views_check_$$corner.rst \
+	    $(SIGNED)/qme_$${corner}_model.lib || exit 1; \
+	done
+
+# Timing reports of each mode, SS and FF in sessions of their own
+HANDOFF_MODES = func shift bist
 
 handoff: views
 	mkdir -p $(HANDOFF)
 	cp $(SIGNED)/6_final.gds $(SIGNED)/6_final.odb $(SIGNED)/6_final.v $(SIGNED)/6_final.spef $(HANDOFF)/
-	cp $(SIGNED)/qme.lef $(SIGNED)/qme_slow.lib $(SIGNED)/qme_fast.lib $(HANDOFF)/
-	cp $(SIGNED)/scan_chains.txt flow/sdc/func.sdc flow/sdc/shift.sdc flow/sdc/bist.sdc $(HANDOFF)/
+	cp $(SIGNED)/qme.lef $(foreach corner,$(VIEW_CORNERS),$(SIGNED)/qme_$(corner).lib $(SIGNED)/qme_$(corner)_early.lib) $(HANDOFF)/
+	cp $(SIGNED_REPORTS)/views_check_slow.rst $(SIGNED_REPORTS)/views_check_fast.rst $(SIGNED_REPORTS)/views_lef.txt $(HANDOFF)/
+	cp flow/sdc/func.sdc flow/sdc/shift.sdc flow/sdc/bist.sdc $(HANDOFF)/
+	$(PYTHON) scripts/chain_order.py --chains $(SIGNED)/scan_chains.txt --netlist $(SIGNED)/6_final.v \
+	  --out $(HANDOFF)/chain_order.txt
+	$(PYTHON) scripts/tap_map.py --out $(HANDOFF)/tap_register_map.txt
+	for mode in $(HANDOFF_MODES); do for corner in slow fast; do \
+	  $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/handoff_timing.tcl RUN_LOG_NAME_STEM=handoff_$${mode}_$$corner \
+	    CORNERS=$$corner QME_TIMING_MODE=$$mode QME_TIMING_DB=$(SIGNED)/6_final.odb \
+	    QME_TIMING_SPEF=$(SIGNED)/6_final.spef QME_TIMING_OUT=$(CURDIR)/$(HANDOFF)/timing || exit 1; \
+	done; done
+
+# The drop reports read the BIST run of ir-bist and the bench workload of the
+# sign-off run, both of which follow the hand-off.
+handoff-ir:
+	$(PYTHON_EXE) flow/handoff_ir.py signoff build/signoff/qme --workload bench \
+	  --odb $(SIGNED)/6_final.odb --floorplan $(FLOORPLAN) --limits signoff/qme.limits.toml \
+	  --sources signoff/power_sources.toml --out $(HANDOFF)/ir
+	$(PYTHON_EXE) flow/handoff_ir.py flow $(SIGNED_REPORTS)/ir_bist --workload bist \
+	  --log $(WORK_HOME)/logs/asap7/qme/$(ECO_VARIANT)/ir_bist.log --activity build/own/bist/bist.vcd \
+	  --odb $(SIGNED)/6_final.odb --floorplan $(FLOORPLAN) --limits signoff/qme.limits.toml --out $(HANDOFF)/ir
 
 # ----------------------------------------------------------------------------
 # Own checks of the final netlist and database
 # ----------------------------------------------------------------------------
 scan-final:
-	$(PYTHON) scripts/scan_shift_sim.py --netlist $(SIGNED)/6_final.v --chains $(SIGNED)/scan_chains.txt \
-	  --work build/own/scan
+	mkdir -p build/own/scan
+	$(PYTHON) scripts/chain_order.py --chains $(SIGNED)/scan_chains.txt --netlist $(SIGNED)/6_final.v \
+	  --out build/own/scan/chain_order.txt
+	$(PYTHON) scripts/scan_shift_sim.py --netlist $(SIGNED)/6_final.v --order build/own/scan/chain_order.txt \
+	  --chains $(SIGNED)/scan_chains.txt --work build/own/scan
 
 xcheck-final:
 	$(PYTHON) scripts/xcheck_reset.py --netlist $(SIGNED)/6_final.v --work build/own/xcheck
@@ -139,7 +187,8 @@ SIGNOFF_ARGS ?=
 
 signoff: handoff
 	@status=0; $(MAKE) --no-print-directory own-final || status=1; \
-	signoff run signoff/qme.toml -D variant=$(ECO_VARIANT) $(SIGNOFF_ARGS) || status=1; exit $$status
+	signoff run signoff/qme.toml -D variant=$(ECO_VARIANT) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory handoff-ir || status=1; exit $$status
 
 # ----------------------------------------------------------------------------
 # Analysis of the placed database
@@ -203,5 +252,9 @@ early:
 xcheck:
 	$(PYTHON) scripts/xcheck_reset.py --rtl --work build/xcheck/rtl
 
-ci: bench xcheck place early check-floorplan
+# The TAP map of the interface document against the RTL package
+tap-map:
+	$(PYTHON) scripts/tap_map.py
+
+ci: bench xcheck tap-map place early check-floorplan
 

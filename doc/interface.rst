@@ -429,6 +429,47 @@ BIST is refused while a slot is open. After BIST, the map and node tables are
 initialised, the control plane must write the map again, and PURGE is not
 sent.
 
+8.3 Scan test
+-------------
+
+Every scan flip-flop sits on one of 16 chains, which run from ``scan_in[k]``
+to ``scan_out[k]`` and are balanced within 1% of their length. The chains
+shift on the rising edge of ``clk``, one bit a cycle, so a chain of length L
+is loaded in L cycles while the previous pattern is unloaded. The TAP data
+registers are on the chains too, because ``clock_mux`` clocks them from
+``clk`` in scan mode. A ``DLLx1`` lockup latch stands wherever a chain passes
+between them and the flops of the ``clk`` tree. It is transparent while its
+clock is low and adds no cycle. Each scan flip-flop drives the next from its
+inverted output, so a bit is complemented at every flop that it passes.
+
+The order of every chain is handed over in the file ``chain_order.txt``,
+which ``scripts/chain_order.py`` writes from the stitched chain file and the
+final netlist. It gives each chain's length, every flop in shift order with
+its clock domain and its inversion against ``scan_in`` and ``scan_out``, and
+the place of each lockup latch.
+
+Scan mode is entered by setting the pins below in step order while ``clk``
+is held low. They keep their values through the shift.
+
+=====  ===============  =====  ==========================================================
+Step   Pin              Value  Effect
+=====  ===============  =====  ==========================================================
+1      ``jtag_tck``     0      the TAP clock stays low for the whole test
+2      ``jtag_trst_n``  0      TAP in Test-Logic-Reset and MBIST_CTRL cleared, so BIST
+                               cannot start
+3      ``scan_mode``    1      ``clock_mux`` clocks the TAP data registers from ``clk``,
+                               and ``rst_n`` drives the core reset directly
+4      ``rst_n``        1      core reset released
+5      ``scan_en``      1      scan flip-flops shift and the clock gates are open
+=====  ===============  =====  ==========================================================
+
+The TAP is reset before ``scan_mode`` rises, so that the change of clock
+source cannot load the BIST run bit. The shift clock has a period of 10 ns
+(100 MHz). ``scan_in`` and ``scan_en`` may change up to 4 ns after a rising
+edge of ``clk``, and ``scan_out`` is valid from 6 ns after a rising edge
+until the next one. A capture cycle sets ``scan_en`` to 0 for one period of
+the same clock, with the other pins unchanged.
+
 9 TAP registers
 ===============
 
@@ -447,17 +488,20 @@ returns the device identification.
 ----------------
 
 The instruction register has 4 bits and captures 0b0101 in Capture-IR. The
-instructions are given in the table. Every other code selects the bypass
-register.
+instructions and the data registers that they select are given in the table.
+Every other code selects the bypass register, and IDCODE is selected after
+reset. Reset is the value that ``jtag_trst_n`` or Test-Logic-Reset leaves,
+and none means that the register has no reset and is defined by its next
+Capture-DR.
 
-========  ==============  ===========  ==================================================
-Code      Instruction     Length       Register
-========  ==============  ===========  ==================================================
-0b0001    IDCODE          32           device identification, selected after reset
-0b1000    MBIST_CTRL      10           BIST run bit and macro mask
-0b1001    MBIST_STATUS    83           BIST done, refused and results
-0b1111    BYPASS          1            captures 0
-========  ==============  ===========  ==================================================
+========  ==============  ======  =====  ===========================  ======================
+Code      Instruction     Length  Reset  Capture-DR                   Update-DR
+========  ==============  ======  =====  ===========================  ======================
+0b0001    IDCODE          32      none   0x151E0001                   no effect
+0b1000    MBIST_CTRL      10      0x000  update register              loads update register
+0b1001    MBIST_STATUS    83      none   results once done, else 0    no effect
+0b1111    BYPASS          1       none   0                            no effect
+========  ==============  ======  =====  ===========================  ======================
 
 9.2 IDCODE
 ----------
@@ -539,7 +583,8 @@ Macro  Instance            fail       row
 =====  ==================  =========  ==========
 
 The results are valid when done = 1 and refused = 0. A refused request
-reports done = 1, refused = 1 and every macro as passed.
+reports done = 1 and refused = 1 and leaves the macro fields as the last run
+left them (unknown before the first run), so they must be ignored.
 
 9.5 BIST run
 ------------
@@ -566,13 +611,53 @@ hand-back of the macros                             2
 The engine behaves as described in 8.2 for 2,572 cycles, from the settling
 to the hand-back, and done rises about 2,575 ``clk`` cycles after the
 Update-DR, 2.6 us at 1.0 GHz. Done is seen in the ``tck``
-domain two to three TCK cycles later. A host can poll MBIST_STATUS until
-done = 1, or wait at least 3 us in Run-Test/Idle before reading it once.
+domain two to three TCK cycles later.
 
-A typical session is the following.
+9.6 BIST procedure
+------------------
 
-1. Scan IR = MBIST_CTRL and DR = 0x3FF (run = 1, every macro reported).
-2. Wait in Run-Test/Idle, then scan IR = MBIST_STATUS and read 83 bits until
-   done = 1.
-3. Check refused = 0 and each macro's fail bit.
-4. Scan IR = MBIST_CTRL and DR = 0x3FE to clear run.
+The procedure below tests all nine macros and reads the results, starting
+from the resets. Every scan starts and ends in Run-Test/Idle. An IR scan
+takes 10 TCK cycles with TMS 1, 1, 0, 0, then four shift cycles with TMS 1 on
+the last, then 1, 0. A DR scan of n bits takes n + 5 cycles with TMS 1, 0, 0,
+then n shift cycles with TMS 1 on the last, then 1, 0. TDI and TDO values are
+written most significant bit first and are shifted least significant bit
+first. The steps are given in the table.
+
+=====  =============================  ======  ============  ======  =============================================
+Step   Operation                      TDI     TDO           TCK     Purpose
+=====  =============================  ======  ============  ======  =============================================
+1      reset                          -       -             -       ``jtag_trst_n`` low for 20 ns and ``rst_n``
+                                                                    low for 8 ``clk`` cycles, with TMS 1. Step 2
+                                                                    starts after the initialisation, 262 ``clk``
+                                                                    cycles after ``rst_n`` rises (section 8.1).
+2      Run-Test/Idle                  -       -             1       leaves Test-Logic-Reset
+3      DR scan, 32 bits               0       0x151E0001    37      reads IDCODE, which the reset selected
+4      IR scan, MBIST_CTRL            0b1000  0b0101        10
+5      DR scan, 10 bits               0x3FF   0x000         15      run = 1 with every macro reported. BIST
+                                                                    starts after Update-DR.
+6      Run-Test/Idle                  -       -             100     waits 2 us
+7      IR scan, MBIST_STATUS          0b1001  0b0101        10
+8      DR scan, 1 bit, until TDO = 1  0       0, then 1     6 each  polls done alone
+9      DR scan, 83 bits               0       MBIST_STATUS  88      reads the results
+10     IR scan, MBIST_CTRL            0b1000  0b0101        10
+11     DR scan, 10 bits               0x3FE   0x3FF         15      clears run, reading back the value of step 5
+=====  =============================  ======  ============  ======  =============================================
+
+With TCK at 50 MHz and ``clk`` at 1.0 GHz, done is seen in the fourth scan of
+step 8, and the procedure takes 310 TCK cycles after the reset. A tester that
+cannot branch can instead stay 150 TCK cycles (3 us) in step 6 and make one
+scan in step 8.
+
+Step 9 reads the values in the table for a run in which every macro passes,
+and for one in which only ``u_mem_map2`` fails, first at row 5.
+
+===================================  =========================
+Result                               MBIST_STATUS
+===================================  =========================
+every macro passes                   0x000000000000000000001
+``u_mem_map2`` fails first at row 5  0x000000000000000B00001
+===================================  =========================
+
+In the second value, bit 20 is the fail bit of macro 2 and bits 28:21 hold
+row 5. A pass needs done = 1, refused = 0 and every fail bit 0.

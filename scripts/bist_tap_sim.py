@@ -4,11 +4,11 @@
 # =============================================================================
 """Run memory BIST on a gate-level netlist of qme through its TAP pins.
 
-Both resets are held for their minimum lengths (Interface, section 8.1). Once
-the tables are initialised, the testbench reads IDCODE, starts BIST on all nine
-macros through MBIST_CTRL, polls MBIST_STATUS until done and checks that every
-macro passed (Interface, section 9). Icarus runs four-state, and an unknown
-jtag_tdo at any sample is a failure.
+Both resets are held for their minimum lengths (Interface, section 8.1). The
+testbench then runs the BIST procedure of the Interface, section 9.6, step by
+step as tap_map.py derives it from the RTL, after checking that the document
+still states it. Icarus runs four-state, and an unknown jtag_tdo at any sample
+is a failure.
 """
 
 import argparse
@@ -22,6 +22,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from scan_shift_sim import bench_header, build_simulation, idle_inputs, read_netlist, write_netlist_models  # noqa: E402
+from tap_map import MapError, bist_procedure, check_document, read_rtl  # noqa: E402
 
 CLOCK_PERIOD_NS = 1.0
 TCK_PERIOD_NS = 20.0
@@ -29,25 +30,10 @@ TCK_OFFSET_NS = 7.3
 CORE_RESET_CYCLES = 8
 TAP_RESET_NS = 20
 INIT_CYCLES = 2 + 260
-IDLE_TCK = 100
 POLL_TIMEOUT_NS = 10000
 BIST_CYCLES = 2572
 SIMULATION_TIMEOUT_S = 7200
 DUMP_TAIL_BYTES = 32 << 20
-
-IDCODE = 0x151E0001
-IR_CAPTURE = "0101"
-IR_MBIST_CTRL = "1000"
-IR_MBIST_STATUS = "1001"
-CTRL_LENGTH = 10
-STATUS_LENGTH = 83
-CTRL_RUN_ALL = 0x3FF
-CTRL_CLEAR_RUN = 0x3FE
-
-MACROS = [
-    "u_mem_map0", "u_mem_map1", "u_mem_map2", "u_mem_map3", "u_mem_context",
-    "u_mem_journal0", "u_mem_journal1", "u_mem_node0", "u_mem_node1",
-]
 
 
 def fail(message):
@@ -59,13 +45,15 @@ def fail(message):
 # Testbench
 # -----------------------------------------------------------------------------
 
-def write_bench(path, top, ports, dump):
+def write_bench(path, top, ports, dump, steps, ir_width):
+    data_width = max(step.get("length", 1) for step in steps)
     lines = bench_header("bist_tap_tb", top, ports)
     lines += [
         "  integer       unknown = 0;",
+        "  integer       polls;",
         "  logic         tdo_bit;",
-        "  logic [3:0]   ir_out;",
-        "  logic [127:0] data_out;",
+        f"  logic [{ir_width - 1}:0]   ir_out;",
+        f"  logic [{data_width - 1}:0] data_out;",
         "  logic         done;",
         "  realtime      start_ns;",
         "",
@@ -94,22 +82,21 @@ def write_bench(path, top, ports, dump):
         "  endtask",
         "",
         "  // Instruction scan from Run-Test/Idle",
-        "  task automatic scan_ir(input logic [3:0] code);",
+        f"  task automatic scan_ir(input logic [{ir_width - 1}:0] code);",
         "    tap_cycle(1'b1, 1'b0);  // Select-DR-Scan",
         "    tap_cycle(1'b1, 1'b0);  // Select-IR-Scan",
         "    tap_cycle(1'b0, 1'b0);  // Capture-IR",
         "    tap_cycle(1'b0, 1'b0);  // Shift-IR",
-        "    for (int i = 0; i < 4; i++) begin",
-        "      tap_cycle(i == 3, code[i]);",
+        f"    for (int i = 0; i < {ir_width}; i++) begin",
+        f"      tap_cycle(i == {ir_width - 1}, code[i]);",
         "      ir_out[i] = tdo_bit;",
         "    end",
         "    tap_cycle(1'b1, 1'b0);  // Update-IR",
         "    tap_cycle(1'b0, 1'b0);  // Run-Test/Idle",
-        "    $display(\"TAP IR_CAPTURE %b\", ir_out);",
         "  endtask",
         "",
         "  // Data scan from Run-Test/Idle",
-        "  task automatic scan_dr(input int length, input logic [127:0] data_in);",
+        f"  task automatic scan_dr(input int length, input logic [{data_width - 1}:0] data_in);",
         "    tap_cycle(1'b1, 1'b0);  // Select-DR-Scan",
         "    tap_cycle(1'b0, 1'b0);  // Capture-DR",
         "    tap_cycle(1'b0, 1'b0);  // Shift-DR",
@@ -128,71 +115,76 @@ def write_bench(path, top, ports, dump):
     # Idle inputs
     lines += idle_inputs(ports, ("clk", "jtag_tck"))
 
+    # Steps after the poll run only once done has been seen, inside its else branch.
+    closing = []
+    for step in steps:
+        number = step["number"]
+        lines.append("")
+        lines.append(f"    // Step {number}: {step['operation']}")
+        if step["kind"] == "reset":
+            lines += [
+                "    fork",
+                f"      #{TAP_RESET_NS} jtag_trst_n = 1'b1;",
+                "      begin",
+                f"        #{CORE_RESET_CYCLES * CLOCK_PERIOD_NS} rst_n = 1'b1;",
+                f"        repeat ({INIT_CYCLES}) @(posedge clk);",
+                "      end",
+                "    join",
+            ]
+        elif step["kind"] == "idle":
+            lines.append(f"    repeat ({step['length']}) tap_cycle(1'b0, 1'b0);")
+        elif step["kind"] == "ir":
+            lines.append(f"    scan_ir({ir_width}'b{step['value']:0{ir_width}b});")
+            lines.append(f"    $display(\"TAP STEP {number} TDO %b\", ir_out);")
+        elif step["kind"] == "dr" and step["role"] == "start":
+            # Update-DR takes the run bit on the falling edge of the last cycle
+            # of the scan, and the window starts there.
+            lines += [
+                "    fork",
+                f"      scan_dr({step['length']}, {step['length']}'h{step['value']:X});",
+                "      begin",
+                f"        repeat ({step['length'] + 5}) @(negedge jtag_tck);",
+                "        start_ns = $realtime;",
+                "        $display(\"BIST WINDOW START_NS %0.3f\", start_ns);",
+            ]
+            if dump:
+                lines += [
+                    f"        $dumpfile(\"{dump}\");",
+                    "        $dumpvars(2, bist_tap_tb.dut);",
+                ]
+            lines += [
+                "      end",
+                "    join",
+                f"    $display(\"TAP STEP {number} TDO %h\", data_out[{step['length'] - 1}:0]);",
+            ]
+        elif step["kind"] == "dr":
+            lines.append(f"    scan_dr({step['length']}, {step['length']}'h{step['value']:X});")
+            lines.append(f"    $display(\"TAP STEP {number} TDO %h\", data_out[{step['length'] - 1}:0]);")
+        elif step["kind"] == "poll":
+            # Each poll shifts out done alone, so that the window ends soon
+            # after done and not one full MBIST_STATUS read later.
+            lines += [
+                "    done = 1'b0;",
+                "    polls = 0;",
+                f"    while (!done && $realtime - start_ns < {POLL_TIMEOUT_NS}) begin",
+                f"      scan_dr(1, {step['value']});",
+                "      done = data_out[0] === 1'b1;",
+                "      polls = polls + 1;",
+                "    end",
+                f"    $display(\"TAP STEP {number} POLLS %0d\", polls);",
+                "    if (!done) begin",
+                "      $display(\"TAP TIMEOUT %0.3f\", $realtime - start_ns);",
+                "    end else begin",
+                "      $display(\"BIST WINDOW END_NS %0.3f\", $realtime);",
+            ]
+            if dump:
+                lines.append("      $dumpoff;")
+            closing.append("    end")
+        else:
+            fail(f"step {number} of kind {step['kind']} cannot be simulated")
+    lines += closing
     lines += [
         "",
-        "    // Resets and initialisation",
-        "    fork",
-        f"      #{TAP_RESET_NS} jtag_trst_n = 1'b1;",
-        "      begin",
-        f"        #{CORE_RESET_CYCLES * CLOCK_PERIOD_NS} rst_n = 1'b1;",
-        f"        repeat ({INIT_CYCLES}) @(posedge clk);",
-        "      end",
-        "    join",
-        "",
-        "    // Identification",
-        "    tap_cycle(1'b0, 1'b0);  // Run-Test/Idle",
-        "    scan_dr(32, '0);",
-        "    $display(\"TAP IDCODE %h\", data_out[31:0]);",
-        "",
-        "    // Start",
-        f"    scan_ir(4'b{IR_MBIST_CTRL});",
-        "    fork",
-        f"      scan_dr({CTRL_LENGTH}, {CTRL_LENGTH}'h{CTRL_RUN_ALL:X});",
-        "      begin",
-        # Update-DR takes the run bit on the falling edge of the last cycle of
-        # the scan, and the window starts there.
-        f"        repeat ({3 + CTRL_LENGTH + 2}) @(negedge jtag_tck);",
-        "        start_ns = $realtime;",
-        "        $display(\"BIST WINDOW START_NS %0.3f\", start_ns);",
-    ]
-    if dump:
-        lines += [
-            f"        $dumpfile(\"{dump}\");",
-            "        $dumpvars(2, bist_tap_tb.dut);",
-        ]
-    lines += [
-        "      end",
-        "    join",
-    ]
-
-    # Each poll shifts out done alone, six TCK cycles, so that the window ends
-    # soon after done and not one full 83-bit read later.
-    lines += [
-        "",
-        "    // Poll",
-        f"    repeat ({IDLE_TCK}) tap_cycle(1'b0, 1'b0);",
-        f"    scan_ir(4'b{IR_MBIST_STATUS});",
-        "    done = 1'b0;",
-        f"    while (!done && $realtime - start_ns < {POLL_TIMEOUT_NS}) begin",
-        "      scan_dr(1, '0);",
-        "      done = data_out[0] === 1'b1;",
-        "    end",
-        "",
-        "    // Results",
-        "    if (!done) begin",
-        "      $display(\"TAP TIMEOUT %0.3f\", $realtime - start_ns);",
-        "    end else begin",
-        "      $display(\"BIST WINDOW END_NS %0.3f\", $realtime);",
-    ]
-    if dump:
-        lines.append("      $dumpoff;")
-    lines += [
-        f"      scan_dr({STATUS_LENGTH}, '0);",
-        f"      $display(\"TAP STATUS %h\", data_out[{STATUS_LENGTH - 1}:0]);",
-        f"      scan_ir(4'b{IR_MBIST_CTRL});",
-        f"      scan_dr({CTRL_LENGTH}, {CTRL_LENGTH}'h{CTRL_CLEAR_RUN:X});",
-        f"      $display(\"TAP CTRL_READBACK %h\", data_out[{CTRL_LENGTH - 1}:0]);",
-        "    end",
         "    $display(\"TAP UNKNOWN_TDO_COUNT %0d\", unknown);",
         "    $display(\"TAP SESSION END\");",
         "    $finish;",
@@ -228,10 +220,15 @@ def trim_dump(path):
 # Results
 # -----------------------------------------------------------------------------
 
-def judge(log, fault_memory):
+def judge(log, fault_memory, steps, rtl):
     problems = []
     values = {}
+    outputs = {}
     for line in log.splitlines():
+        found = re.match(r"TAP STEP (\d+) (TDO|POLLS) (\S+)$", line)
+        if found:
+            outputs[(int(found.group(1)), found.group(2))] = found.group(3)
+            continue
         found = re.match(r"(TAP \w+|BIST WINDOW \w+)\s*(.*)$", line)
         if found:
             values.setdefault(found.group(1), []).append(found.group(2).strip())
@@ -241,20 +238,27 @@ def judge(log, fault_memory):
     if "TAP SESSION END" not in log.splitlines():
         return ["the TAP session did not finish"]
 
-    captures = values.get("TAP IR_CAPTURE", [])
-    wrong = [capture for capture in captures if capture != IR_CAPTURE]
-    print(f"IR capture         {len(captures) - len(wrong)} of {len(captures)} scans returned 0b{IR_CAPTURE}")
-    if wrong:
-        problems.append(f"IR capture 0b{wrong[0]} instead of 0b{IR_CAPTURE}")
-
-    idcode = values.get("TAP IDCODE", ["none"])[0]
-    print(f"IDCODE             0x{idcode} (expected 0x{IDCODE:08x})")
-    if idcode.lower() != f"{IDCODE:08x}":
-        problems.append(f"IDCODE 0x{idcode} instead of 0x{IDCODE:08x}")
-
     unknown = int(values.get("TAP UNKNOWN_TDO_COUNT", ["0"])[0])
     if unknown:
         problems.append(f"jtag_tdo was unknown at {unknown} samples")
+
+    # Every scan whose TDO the procedure fixes
+    status_step = None
+    for step in steps:
+        if step["kind"] == "dr" and step["role"] == "status":
+            status_step = step["number"]
+        if step["kind"] not in ("ir", "dr") or step["expect"] is None:
+            continue
+        seen = outputs.get((step["number"], "TDO"))
+        if seen is None and "TAP TIMEOUT" in values:
+            continue
+        radix = 2 if step["kind"] == "ir" else 16
+        digits = step["length"] if radix == 2 else (step["length"] + 3) // 4
+        wanted = f"{step['expect']:0{digits}{'b' if radix == 2 else 'x'}}"
+        print(f"step {step['number']:<3} {step['operation']:<30} TDO {seen or 'none'}, expected {wanted}")
+        if seen is None or seen.lower() != wanted:
+            problems.append(f"step {step['number']} ({step['operation']}) shifted out {seen or 'nothing'}, "
+                            f"not {wanted}")
 
     if "TAP TIMEOUT" in values:
         problems.append(f"done did not rise within {POLL_TIMEOUT_NS} ns of Update-DR")
@@ -262,16 +266,13 @@ def judge(log, fault_memory):
 
     start = float(values["BIST WINDOW START_NS"][0])
     end = float(values["BIST WINDOW END_NS"][0])
+    polls = [value for (number, kind), value in outputs.items() if kind == "POLLS"]
     print(f"BIST time          {end - start:.1f} ns from Update-DR to done seen "
-          f"(at least {BIST_CYCLES * CLOCK_PERIOD_NS:.0f} ns)")
+          f"(at least {BIST_CYCLES * CLOCK_PERIOD_NS:.0f} ns), done in poll {polls[0] if polls else 'none'}")
     if end - start < BIST_CYCLES * CLOCK_PERIOD_NS:
         problems.append(f"done after {end - start:.1f} ns, shorter than a March C- run")
 
-    readback = values.get("TAP CTRL_READBACK", ["none"])[0]
-    if readback.lower() != f"{CTRL_RUN_ALL:03x}":
-        problems.append(f"MBIST_CTRL read back 0x{readback} instead of 0x{CTRL_RUN_ALL:03x}")
-
-    text = values.get("TAP STATUS", [""])[0]
+    text = outputs.get((status_step, "TDO"), "")
     if not re.fullmatch(r"[0-9a-fA-F]+", text):
         problems.append(f"MBIST_STATUS read as {text or 'nothing'}")
         return problems
@@ -284,9 +285,10 @@ def judge(log, fault_memory):
     if refused:
         problems.append("the BIST request was refused")
 
-    for index, name in enumerate(MACROS):
-        failed = (status >> (2 + 9 * index)) & 1
-        row = (status >> (3 + 9 * index)) & 0xFF
+    width = rtl["names"]["BIST_STAT_W"]
+    for index, name in enumerate(rtl["macros"]):
+        failed = (status >> (2 + width * index)) & 1
+        row = (status >> (3 + width * index)) & ((1 << rtl["names"]["ROW_W"]) - 1)
         result = f"FAIL, first failing row {row}" if failed else "pass"
         print(f"macro {index}  {name:<15} {result}")
         if failed:
@@ -309,14 +311,26 @@ def main():
     parser.add_argument("--macros", nargs="*", help="macro models (default: tb/macros/*.sv)")
     parser.add_argument("--cells", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                         "platforms/asap7/verilog/stdcell"))
+    parser.add_argument("--rtl", default="rtl", help="RTL that fixes the TAP registers")
+    parser.add_argument("--document", default="doc/interface.rst", help="document that states the procedure")
     args = parser.parse_args()
 
     with open("design.json") as handle:
         top = json.load(handle)["top"]
     macros = args.macros if args.macros is not None else sorted(glob.glob("tb/macros/*.sv"))
-    for path in [args.netlist] + macros:
+    for path in [args.netlist, args.document] + macros:
         if not os.path.isfile(path):
             fail(f"{path} is missing")
+
+    # Procedure, as the RTL fixes it and the document states it
+    try:
+        rtl = read_rtl(args.rtl)
+        differences, _ = check_document(rtl, args.document)
+        steps = bist_procedure(rtl)
+    except (MapError, OSError) as error:
+        fail(str(error))
+    if differences:
+        fail(f"{args.document} differs from the RTL: {'; '.join(differences)}")
 
     instances, ports, connected = read_netlist(args.netlist, top)
     for name in ("clk", "rst_n", "scan_en", "scan_mode", "jtag_tck", "jtag_tms", "jtag_tdi",
@@ -334,7 +348,7 @@ def main():
     if dump:
         os.makedirs(os.path.dirname(dump), exist_ok=True)
     bench = os.path.join(args.work, "bist_tap_tb.sv")
-    write_bench(bench, top, ports, dump)
+    write_bench(bench, top, ports, dump, steps, rtl["names"]["IR_W"])
 
     # Build
     image = os.path.join(args.work, "bist_tap.vvp")
@@ -358,7 +372,7 @@ def main():
 
     # Verdict
     fault = re.search(r"\+fault_mem=(\S+)", args.plusargs)
-    problems = judge(log, fault.group(1) if fault else None)
+    problems = judge(log, fault.group(1) if fault else None, steps, rtl)
     if problems:
         fail("; ".join(problems))
     print("BIST TAP PASS")

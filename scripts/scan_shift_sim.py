@@ -12,9 +12,11 @@ import re
 import subprocess
 import sys
 
+from chain_order import OrderError, read_chain_order, read_stitch_chains
+
 CHAIN_COUNT = 16
 BALANCE = 0.01
-SHIFT_PERIOD_NS = 10.0
+SETUP_STEP_NS = 1.0
 CLOCK_TO_OUTPUT_NS = 0.05
 
 
@@ -24,27 +26,24 @@ def fail(message):
 
 
 # -----------------------------------------------------------------------------
-# Chain file
+# Chain order
 # -----------------------------------------------------------------------------
 
-def read_chains(path):
-    chains = {}
-    with open(path) as handle:
-        for number, line in enumerate(handle, 1):
-            text = line.strip()
-            if not text or text.startswith("#"):
-                continue
-            fields = text.split()
-            if len(fields) != 5 or fields[2] not in ("scan", "lockup"):
-                fail(f"{path}:{number}: cannot read '{text}'")
-            chain, position, kind, domain, instance = fields
-            try:
-                chain = int(chain)
-                position = None if kind == "lockup" else int(position)
-            except ValueError:
-                fail(f"{path}:{number}: cannot read '{text}'")
-            chains.setdefault(chain, []).append((position, kind, domain, instance))
-    return chains
+def read_order(path, stitched_path):
+    """Chains of the chain order file, checked against the stitch's chain file when one is given."""
+    try:
+        order = read_chain_order(path)
+        stitched = read_stitch_chains(stitched_path) if stitched_path else None
+    except OrderError as error:
+        fail(str(error))
+    chains = {chain: [entry[:3] + entry[5:] for entry in summary["entries"]]
+              for chain, summary in order["chains"].items()}
+    problems = []
+    if stitched is not None:
+        for chain in sorted(set(chains) | set(stitched)):
+            if chains.get(chain) != stitched.get(chain):
+                problems.append(f"chain {chain} differs between {path} and {stitched_path}")
+    return order, chains, problems
 
 
 def check_chains(chains):
@@ -261,42 +260,54 @@ def build_simulation(image, bench_top, sources):
         fail("iverilog could not build the simulation")
 
 
-def write_bench(path, top, ports, lengths, patterns, cycles):
+def write_bench(path, top, ports, order, patterns, cycles):
+    clock = order["clock"]
+    pin = clock["pin"]
+    high_ns = clock["fall_ns"] - clock["rise_ns"]
     lines = bench_header("scan_shift_tb", top, ports)
     lines.append(f"  reg [{cycles - 1}:0] pattern [{CHAIN_COUNT}];")
     lines.append(f"  integer length [{CHAIN_COUNT}];")
+    lines.append(f"  reg parity [{CHAIN_COUNT}];")
     lines.append(f"  integer checked [{CHAIN_COUNT}];")
     lines.append("  integer cycle;")
     lines.append("  integer chain;")
     lines.append("  integer errors;")
     lines.append("  reg expected;")
+    lines.append("  reg clock_on = 1'b0;")
     lines.append("")
-    lines.append(f"  always #{SHIFT_PERIOD_NS / 2} clk = ~clk;")
+    lines.append("  initial begin")
+    lines.append("    wait (clock_on);")
+    lines.append("    forever begin")
+    lines.append(f"      #{clock['period_ns'] - high_ns} {pin} = 1'b1;")
+    lines.append(f"      #{high_ns} {pin} = 1'b0;")
+    lines.append("    end")
+    lines.append("  end")
     lines.append("")
     lines.append("  initial begin")
     for name, (direction, width) in sorted(ports.items()):
         if direction == "input":
             lines.append(f"    {name} = {width}'d0;")
-    lines.append("    scan_mode = 1'b1;")
-    lines.append("    scan_en = 1'b1;")
-    lines.append("    jtag_trst_n = 1'b0;")
-    lines.append("    rst_n = 1'b1;")
+
+    # Test mode pins in the order of the chain order file, before the clock starts
+    for name, value in order["setup"]:
+        lines.append(f"    #{SETUP_STEP_NS} {name} = 1'b{value};")
+    lines.append("    clock_on = 1'b1;")
     for chain in range(CHAIN_COUNT):
+        summary = order["chains"][chain]
         lines.append(f"    pattern[{chain}] = {cycles}'b{patterns[chain][::-1]};")
-        lines.append(f"    length[{chain}] = {lengths[chain]};")
+        lines.append(f"    length[{chain}] = {summary['length']};")
+        lines.append(f"    parity[{chain}] = 1'b{summary['parity']};")
         lines.append(f"    checked[{chain}] = 0;")
     lines.append("    errors = 0;")
-    lines.append("    @(negedge clk);")
+    lines.append(f"    @(negedge {pin});")
     lines.append(f"    for (cycle = 0; cycle < {cycles}; cycle = cycle + 1) begin")
     lines.append(f"      for (chain = 0; chain < {CHAIN_COUNT}; chain = chain + 1)")
     lines.append("        scan_in[chain] = pattern[chain][cycle];")
-    lines.append("      @(posedge clk);")
-    lines.append("      @(negedge clk);")
+    lines.append(f"      @(posedge {pin});")
+    lines.append(f"      @(negedge {pin});")
     lines.append(f"      for (chain = 0; chain < {CHAIN_COUNT}; chain = chain + 1)")
     lines.append("        if (cycle + 1 >= length[chain]) begin")
-    # Every scan cell drives its successor from QN, so a chain of odd length
-    # delivers the pattern inverted.
-    lines.append("          expected = pattern[chain][cycle + 1 - length[chain]] ^ length[chain][0];")
+    lines.append("          expected = pattern[chain][cycle + 1 - length[chain]] ^ parity[chain];")
     lines.append("          if (scan_out[chain] !== expected) begin")
     lines.append("            errors = errors + 1;")
     lines.append("            if (errors <= 20)")
@@ -329,7 +340,8 @@ def write_bench(path, top, ports, lengths, patterns, cycles):
 def main():
     parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of a netlist.")
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--chains", required=True, help="chain order written by the scan stitch")
+    parser.add_argument("--order", required=True, help="chain order file written by chain_order.py")
+    parser.add_argument("--chains", help="chain file of the scan stitch, checked against the order")
     parser.add_argument("--top", help="top module (default: design.json)")
     parser.add_argument("--macros", nargs="*", help="macro models (default: tb/macros/*.sv)")
     parser.add_argument("--cells", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
@@ -344,17 +356,22 @@ def main():
         with open("design.json") as handle:
             top = json.load(handle)["top"]
     macros = args.macros if args.macros is not None else sorted(glob.glob("tb/macros/*.sv"))
-    for path in [args.netlist, args.chains] + macros:
+    for path in [args.netlist, args.order] + ([args.chains] if args.chains else []) + macros:
         if not os.path.isfile(path):
             fail(f"{path} is missing")
 
-    chains = read_chains(args.chains)
-    lengths, problems = check_chains(chains)
+    order, chains, problems = read_order(args.order, args.chains)
+    lengths, chain_problems = check_chains(chains)
+    problems += chain_problems
     instances, ports, connected = read_netlist(args.netlist, top)
     problems += check_netlist(chains, instances)
-    for port in ("clk", "scan_in", "scan_out", "scan_en", "scan_mode", "jtag_trst_n", "rst_n"):
+    setup_pins = [name for name, _ in order["setup"]]
+    for port in ["scan_in", "scan_out", order["clock"]["pin"]] + setup_pins:
         if port not in ports:
             problems.append(f"port {port} is missing from {top}")
+    for port in ("scan_en", "scan_mode", "jtag_trst_n"):
+        if port not in setup_pins:
+            problems.append(f"{args.order} does not set {port}")
     if problems:
         for problem in problems:
             print(f"ERROR {problem}")
@@ -368,7 +385,7 @@ def main():
     cycles = max(lengths.values()) + args.extra
     patterns = {chain: "".join(random.choice("01") for _ in range(cycles)) for chain in range(CHAIN_COUNT)}
     bench = os.path.join(args.work, "scan_shift_tb.sv")
-    write_bench(bench, top, ports, lengths, patterns, cycles)
+    write_bench(bench, top, ports, order, patterns, cycles)
 
     image = os.path.join(args.work, "scan_shift.vvp")
     build_simulation(image, "scan_shift_tb", [bench, args.netlist, models] + macros)
