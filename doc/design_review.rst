@@ -164,24 +164,24 @@ after it was signed off. They change no RTL.
 ====  ==============================================  ======  ==============================================  ==================================
 No.   Failing case                                    Sev.    Fix or reason for none                          Covered by
 ====  ==============================================  ======  ==============================================  ==================================
-R21   The Vt mix counted every cell of the routed     medium  ``scripts/vt_mix.py`` counts only cells with a  ``make vt-final`` in run r13, and
-      database. Of r12's 176,069 cells about                  logic function, lists the filler, decap, tap    the same script failing at a 10%
-      110,000 were filler, decap and tap cells, so            and macros that it leaves out, and gives each   limit on r12
+R21   The Vt mix counted every cell of the routed     medium  ``scripts/vt_mix.py`` counts only cells with a  the script on r12's database
+      database. Of r12's 176,069 cells about                  logic function, lists the filler, decap, tap    (17.6%), and failing there at a
+      110,000 were filler, decap and tap cells, so            and macros that it leaves out, and gives each   10% limit
       the 16.5% SLVT share was not a share of logic           flavour's share by count and by area.
       cells (17.6% of 72,009 logic cells on r12).
-R22   Hold at FF passed by 3.3 ps on a shift path     high    The ECO puts a delay cell in front of every     sign-off hold at FF in run r13,
-      (``g_slot[30].new_node_reg[3]`` to                      scan input, scan enable and lockup latch that   and the ECO log's count of delay
-      ``g_slot[17].new_node_reg[3]/SI``), and 238             is under 10 ps at FF. Functional paths stay at  cells
+R22   Hold at FF passed by 3.3 ps on a shift path     high    The ECO puts a delay cell in front of every     open: run r13 stopped in the
+      (``g_slot[30].new_node_reg[3]`` to                      scan input, scan enable and lockup latch that   ECO's routing (DRT-1231), so the
+      ``g_slot[17].new_node_reg[3]/SI``), and 238             is under 10 ps at FF. Functional paths stay at  cells move to the flow's repair
       scan inputs were under 10 ps. A parent that             2 ps past zero (specification, section 10.7).
       times the block flat or from its Liberty view
       reads hold 4 to 6 ps worse than the block
       alone, which would fail those paths.
-R23   Nothing reported the clock insertion delay,     medium  ``flow/clock_report.tcl`` reports insertion     ``make clock-final`` in run r13
+R23   Nothing reported the clock insertion delay,     medium  ``flow/clock_report.tcl`` reports insertion     the script on r12's database
       although the chip's tree balances to it at              delay, skew, depth, buffers by level, the       (clock figures in the
       each of the eight instances, nor where the              buffers under clock gates and the clock         specification, section 9.4)
       clock buffers stand.                                    power share at both corners, as an own check
                                                               of ``make signoff``.
-R24   The README picture showed mainly the M5 to M9   low     The picture hides the supply layers and         ``make picture`` on run r13
+R24   The README picture showed mainly the M5 to M9   low     The picture hides the supply layers and         the picture scripts on r12's GDS
       supply grid, so macros, channels and logic              outlines and names every macro, and a second
       regions could not be told apart.                        picture colours the placement by unit.
 ====  ==============================================  ======  ==============================================  ==================================

@@ -1242,4 +1242,7 @@ held 10 ps past zero at FF, with one ``BUFx2`` (RVT) in front of each input
 under the margin, so that the block keeps hold when a parent times it flat
 or from its Liberty view. The scan item of the requirements names shift hold
 at FF in the comparator region as a known risk, which is where r12's worst
-shift paths lie.
+shift paths lie. Run r13 stopped in the ECO's incremental detailed route
+(DRT-1231 on a pin of an untouched net) before this margin was judged, so
+the delay cells are to move into the flow's hold repair ahead of detailed
+routing.

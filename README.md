@@ -57,19 +57,23 @@ paths through a macro, the power and the IR drop are estimates.
 
 ## Status
 
-**Signed off: SIGNOFF PASS** from run r12 (runs/r12-clean-build.rst), on
-the ECO variant of a clean build of fedc60c, repeated at 815d4c5 after the
-pending rows were removed. The RTL was frozen at commit 337eb9c and has
-three later changes (ca17956, e7e8481, 268181b), each with its reason in
-its commit. Nothing is open in [signoff/pending](signoff/pending).
+**Not signed off at the current commit.** The last layout signed off is
+run r12 (runs/r12-clean-build.rst): SIGNOFF PASS on the ECO variant of a
+clean build of fedc60c, repeated at 815d4c5 after the pending rows were
+removed. The RTL was frozen at commit 337eb9c and has three later changes
+(ca17956, e7e8481, 268181b), each with its reason in its commit.
 
-Since r12 the ECO holds scan shift paths 10 ps past zero at FF, the Vt mix
-counts logic cells only, the BIST workload's IR counts each macro's Liberty
-power with its figure, the clock tree is reported, and the hand-off views
-and reports have been added. Run r13, one `make signoff` from an empty
-`build/` on a clean clone of ae5090a with the ECO fix of 3c00f92, had not
-finished when this was written. Until it ends SIGNOFF PASS, the figures
-below are r12's and the changes since r12 are not signed off.
+Since r12 the ECO puts a delay cell in front of every scan input under
+10 ps of hold at FF, the Vt mix counts logic cells only, the BIST workload's
+IR counts each macro's Liberty power with its figure, the clock tree is
+reported, and the hand-off views and reports have been added. Run r13
+(runs/r13-clean-rebuild.rst), one `make signoff` from an empty `build/` of
+ae5090a with the ECO fix of 3c00f92, repeated r12 exactly up to detailed
+routing and then stopped in the ECO's incremental detailed route with
+DRT-1231 on a pin of an untouched net. It reached no sign-off. The miss
+stands in [signoff/pending](signoff/pending). The next run moves the
+shift-path delay cells into the flow's hold repair before detailed routing.
+Hold at FF on r12 passes by 3.3 ps, on a shift path.
 
 The project needs the installed `signoff` command as its sign-off; only its
 verdict SIGNOFF PASS counts as signed off. The project's own scripts cover
