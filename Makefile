@@ -22,7 +22,7 @@ REPORTS   = $(WORK_HOME)/reports/asap7/qme/$(FLOW_VARIANT)
 FLOORPLAN = $(WORK_HOME)/floorplan/$(FLOW_VARIANT)
 
 .PHONY: all synth floorplan place cts route final eco views handoff plan ir congestion picture snapshot triage check-floorplan model bench early xcheck ci clean-flow \
-        scan-final xcheck-final bist-final vt-final check-final ir-bist clock-final own-final handoff-ir views-write views-check tap-map signoff
+        scan-final xcheck-final bist-final vt-final check-final ir-bist clock-final chain-order own-final handoff-ir views-write views-check tap-map signoff
 
 all: place
 
@@ -116,8 +116,7 @@ handoff: views
 	cp $(SIGNED)/qme.lef $(foreach corner,$(VIEW_CORNERS),$(SIGNED)/qme_$(corner).lib $(SIGNED)/qme_$(corner)_early.lib) $(HANDOFF)/
 	cp $(SIGNED_REPORTS)/views_check_slow.rst $(SIGNED_REPORTS)/views_check_fast.rst $(SIGNED_REPORTS)/views_lef.txt $(HANDOFF)/
 	cp flow/sdc/func.sdc flow/sdc/shift.sdc flow/sdc/bist.sdc $(HANDOFF)/
-	$(PYTHON) scripts/chain_order.py --chains $(SIGNED)/scan_chains.txt --netlist $(SIGNED)/6_final.v \
-	  --out $(HANDOFF)/chain_order.txt
+	$(MAKE) --no-print-directory chain-order
 	$(PYTHON) scripts/tap_map.py --out $(HANDOFF)/tap_register_map.txt
 	for mode in $(HANDOFF_MODES); do for corner in slow fast; do \
 	  $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/handoff_timing.tcl RUN_LOG_NAME_STEM=handoff_$${mode}_$$corner \
@@ -138,11 +137,14 @@ handoff-ir:
 # ----------------------------------------------------------------------------
 # Own checks of the final netlist and database
 # ----------------------------------------------------------------------------
-scan-final:
-	mkdir -p build/own/scan
+# The hand-off's chain order, which the scan shift simulation reads too
+chain-order:
+	mkdir -p $(HANDOFF)
 	$(PYTHON) scripts/chain_order.py --chains $(SIGNED)/scan_chains.txt --netlist $(SIGNED)/6_final.v \
-	  --out build/own/scan/chain_order.txt
-	$(PYTHON) scripts/scan_shift_sim.py --netlist $(SIGNED)/6_final.v --order build/own/scan/chain_order.txt \
+	  --out $(HANDOFF)/chain_order.txt
+
+scan-final: chain-order
+	$(PYTHON) scripts/scan_shift_sim.py --netlist $(SIGNED)/6_final.v --order $(HANDOFF)/chain_order.txt \
 	  --chains $(SIGNED)/scan_chains.txt --work build/own/scan
 
 xcheck-final:

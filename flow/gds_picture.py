@@ -43,6 +43,17 @@ def sizes_from_lefs(paths):
     return sizes
 
 
+def blank_view(name):
+    """A view holding one empty cell, in um at a 1 nm grid."""
+    view = lay.LayoutView()
+    index = view.create_layout(True)
+    layout = view.cellview(index).layout()
+    layout.dbu = 0.001
+    top = layout.create_cell(name)
+    view.select_cell(top.cell_index(), index)
+    return view, layout, top
+
+
 def label(region, box, lines, dbu):
     """Text as polygons, fitted into box and turned upright when the box is tall."""
     generator = db.TextGenerator.default_generator()

@@ -306,14 +306,9 @@ def from_flow(args, macros):
 # ----------------------------------------------------------------------------
 def draw(png, die, macros, nodes, drops, sources, title, worst):
     import klayout.db as db
-    import klayout.lay as lay
+    from gds_picture import blank_view
 
-    view = lay.LayoutView()
-    index = view.create_layout(True)
-    layout = view.cellview(index).layout()
-    layout.dbu = 0.001
-    top = layout.create_cell("drop")
-    view.select_cell(top.cell_index(), index)
+    view, layout, top = blank_view("drop")
     styles = {}
 
     def layer(name, frame, fill, dither):

@@ -13,10 +13,9 @@ import re
 import sys
 
 import klayout.db as db
-import klayout.lay as lay
 import odb
 
-from gds_picture import label
+from gds_picture import blank_view, label
 
 # Units by the first level of the instance name
 UNITS = [
@@ -142,12 +141,7 @@ def main():
         sys.exit(f"placement_picture: no cell of {args.odb} was assigned to a unit")
 
     # Cells, blockages, macros and die
-    view = lay.LayoutView()
-    index = view.create_layout(True)
-    layout = view.cellview(index).layout()
-    layout.dbu = 0.001
-    top = layout.create_cell("placement")
-    view.select_cell(top.cell_index(), index)
+    view, layout, top = blank_view("placement")
     styles = {}
 
     def layer(name, frame, fill, dither=0, width=0):
