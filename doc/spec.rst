@@ -1227,9 +1227,11 @@ setup, ECO                15 ps     extraction of the flow against sign-off's, o
                                     other than the worst
 hold, ECO                 2 ps      threshold-voltage swaps on the short paths, and the
                                     hold buffers only for what the swaps leave
-hold, ECO, shift paths    10 ps     a parent's flat timing read hold inside a block 4 to
-                                    6 ps worse than the block alone; r12 left 238 scan
-                                    inputs under 10 ps at FF, the worst at +3.3 ps
+hold, shift paths         16 ps     after global routing, estimated: 10 ps for a parent's
+                                    flat timing, which read hold inside a block 4 to 6 ps
+                                    worse than the block alone, and 6 ps for the loss from
+                                    estimate to extraction (r12 left 238 scan inputs under
+                                    10 ps at FF, the worst at +3.3 ps)
 ========================  ========  ====================================================
 
 Functional hold paths are held 2 ps past zero at both corners. A delay cell
@@ -1238,11 +1240,13 @@ and the threshold-voltage swaps that mend most of them give only a few
 picoseconds each, so a wider margin there would cost setup and routing. A
 shift path ends at a scan input, a scan enable or a lockup latch, where a
 delay cell costs no function and only shift runs, at 100 MHz. Those paths are
-held 10 ps past zero at FF, with one ``BUFx2`` (RVT) in front of each input
-under the margin, so that the block keeps hold when a parent times it flat
-or from its Liberty view. The scan item of the requirements names shift hold
-at FF in the comparator region as a known risk, which is where r12's worst
-shift paths lie. Run r13 stopped in the ECO's incremental detailed route
-(DRT-1231 on a pin of an untouched net) before this margin was judged, so
-the delay cells are to move into the flow's hold repair ahead of detailed
-routing.
+held 10 ps past zero at FF, so that the block keeps hold when a parent times
+it flat or from its Liberty view. The scan item of the requirements names
+shift hold at FF in the comparator region as a known risk, which is where
+r12's worst shift paths lie. After global routing, with the router's wires
+estimated, one ``BUFx2`` (RVT) is put in front of each input under 16 ps, for
+up to three rounds, so that the detailed router routes the new nets with all
+others. The ECO counts the shift-path endpoints under 10 ps on the extracted
+database and adds cells there only when a hold miss makes it route again,
+because the incremental detailed route of the routed block stopped with
+DRT-1231 on pins of untouched nets (r13).

@@ -91,6 +91,16 @@ export SLEW_MARGIN            = 30
 export CAP_MARGIN             = 20
 
 # ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# Shift paths take delay cells after global routing up to 16 ps past zero at
+# FF: 10 ps kept for a parent's flat timing, and 6 ps for
+# what r12's shift paths lost from the flow's estimate to extraction.
+export POST_GLOBAL_ROUTE_TCL = $(QME_ROOT)/flow/post_global_route.tcl
+export QME_SCAN_HOLD_MARGIN  = 16
+export QME_SCAN_DELAY_CELL   = BUFx2_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
 # ECO on the routed database
 # ----------------------------------------------------------------------------
 # Threshold-voltage swaps aim past zero by the spread seen between the flow's
@@ -102,10 +112,12 @@ export QME_ECO_SETUP_MARGIN = 15
 # endpoints that the swaps left.
 export QME_ECO_HOLD_MARGIN  = 2
 
-# Shift paths take delay cells up to 10 ps past zero at FF, the 4 to 6 ps
-# that a parent's flat timing read worse than the block alone, with room.
+# Shift paths are held to 10 ps past zero at FF, the 4 to 6 ps that a
+# parent's flat timing read worse than the block alone, with room. The ECO
+# counts the endpoints under it and gives them delay cells only when its hold
+# session runs for a miss.
 export QME_ECO_SCAN_HOLD_MARGIN = 10
-export QME_ECO_SCAN_DELAY_CELL  = BUFx2_ASAP7_75t_R
+export QME_ECO_SCAN_DELAY_CELL  = $(QME_SCAN_DELAY_CELL)
 
 # ----------------------------------------------------------------------------
 # Final report

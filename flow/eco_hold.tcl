@@ -104,7 +104,11 @@ puts "eco: [llength $scan_pins] shift-path endpoints under [format %.1f $::env(Q
 exec $::env(OPENROAD_EXE) -python -exit $::env(QME_ROOT)/flow/eco_apply.py \
   $::env(QME_ECO_SOURCE)/6_final.odb $swaps $::env(RESULTS_DIR)/6_1_fill.odb >@ stdout 2>@ stderr
 
-if {$hold < 0 || [llength $scan_pins] > 0} {
+# The routed database takes new cells only for a hold miss, because the
+# incremental detailed route of a routed block of this size stopped with
+# DRT-1231 on pins of untouched nets (r13). Shift paths get their delay cells
+# after global routing.
+if {$hold < 0} {
   set ::env(QME_ECO_SPEF) $spef
   exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) \
     $::env(QME_ROOT)/flow/eco_hold_repair.tcl >@ stdout 2>@ stderr

@@ -1,0 +1,73 @@
+# ============================================================================
+# post_global_route.tcl : delay cells on the shift paths
+# ============================================================================
+
+source $::env(QME_ROOT)/flow/shift_procs.tcl
+
+# A delay cell in front of a scan input, scan enable or lockup latch costs no
+# function, so shift paths are held to a wider hold margin than the
+# functional ones. They take their cells here, where the detailed router
+# still routes every net, and not on the routed database.
+set scan_margin $::env(QME_SCAN_HOLD_MARGIN)
+set delay_master [[ord::get_db] findMaster $::env(QME_SCAN_DELAY_CELL)]
+if {$delay_master eq "NULL"} {
+  error "post_global_route: no cell $::env(QME_SCAN_DELAY_CELL)"
+}
+
+# insert_buffer had not placed r13's 2,785 cells after ten minutes, so the
+# cells are made in the database at their pins, and the detailed placer
+# legalizes them.
+proc insert_delay_cell {pin name master} {
+  set block [ord::get_db_block]
+  set iterm [sta::sta_to_db_pin [get_pins $pin]]
+  set net [$iterm getNet]
+  set box [$iterm getBBox]
+  set inst [odb::dbInst_create $block $master $name]
+  set delayed [odb::dbNet_create $block ${name}_net]
+  $iterm disconnect
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $delayed
+  $iterm connect $delayed
+  $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+estimate_parasitics -global_routing
+shift_case_values 1
+puts "post_global_route: shift case values, before the delay cells"
+report_worst_slack -min
+shift_case_values 0
+
+global_route -start_incremental
+set delays 0
+for {set round 0} {$round < 3} {incr round} {
+  set pins [scan_hold_pins $scan_margin]
+  puts "post_global_route: round $round, [llength $pins] shift-path endpoints under [format %.1f $scan_margin] ps"
+  if {[llength $pins] == 0} { break }
+  foreach pin $pins {
+    insert_delay_cell $pin scan_hold_delay_[incr delays] $delay_master
+  }
+  estimate_parasitics -global_routing
+}
+puts "post_global_route: $delays delay cells on shift paths"
+
+global_connect
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_scan_delay.rpt
+write_guides $::env(RESULTS_DIR)/route.guide
+
+# ----------------------------------------------------------------------------
+# Figures after the delay cells
+# ----------------------------------------------------------------------------
+estimate_parasitics -global_routing
+set remaining [scan_hold_pins $scan_margin]
+puts "post_global_route: [llength $remaining] shift-path endpoints still under [format %.1f $scan_margin] ps"
+puts "post_global_route: functional"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+shift_case_values 1
+puts "post_global_route: shift case values"
+report_worst_slack -min
+shift_case_values 0

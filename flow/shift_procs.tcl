@@ -1,0 +1,34 @@
+# ============================================================================
+# shift_procs.tcl : shift-mode case values and shift-path endpoints
+# ============================================================================
+
+# With scan_mode at 0 clock_mux passes tck, so the paths into the TAP data
+# registers are timed on clk only with the shift mode's case values.
+proc shift_case_values {on} {
+  if {$on} {
+    set_case_analysis 1 [get_ports scan_mode]
+    set_case_analysis 0 [get_ports jtag_trst_n]
+  } else {
+    set_case_analysis 0 [get_ports scan_mode]
+    unset_case_analysis [get_ports jtag_trst_n]
+  }
+}
+
+# Shift-path endpoints under the margin with the shift case values: scan
+# inputs and enables of the scan flops, and the lockup latches' data pins.
+proc scan_hold_pins {margin} {
+  shift_case_values 1
+  set ends [find_timing_paths -path_delay min -group_path_count 20000 -endpoint_path_count 1 -slack_max $margin]
+  set pins {}
+  foreach path_end $ends {
+    set pin [$path_end pin]
+    if {[$pin is_top_level_port]} { continue }
+    set port [get_property $pin lib_pin_name]
+    set cell [[[$pin instance] cell] name]
+    if {$port in {SI SE} || ([string match DLLx1_* $cell] && $port eq "D")} {
+      lappend pins [get_full_name $pin]
+    }
+  }
+  shift_case_values 0
+  return $pins
+}
