@@ -169,11 +169,11 @@ R21   The Vt mix counted every cell of the routed     medium  ``scripts/vt_mix.p
       110,000 were filler, decap and tap cells, so            and macros that it leaves out, and gives each   10% limit
       the 16.5% SLVT share was not a share of logic           flavour's share by count and by area.
       cells (17.6% of 72,009 logic cells on r12).
-R22   Hold at FF passed by 3.3 ps on a shift path     high    After global routing a delay cell is put in     open: the clean rebuild r14 with
-      (``g_slot[30].new_node_reg[3]`` to                      front of every scan input, scan enable and      the delay cells at global route
-      ``g_slot[17].new_node_reg[3]/SI``), and 238             lockup latch under 16 ps at FF (estimated), so  (r13 stopped in the ECO's routing
-      scan inputs were under 10 ps. A parent that             that 10 ps remain after extraction. Functional  with DRT-1231)
-      times the block flat or from its Liberty view           paths stay at 2 ps past zero (specification,
+R22   Hold at FF passed by 3.3 ps on a shift path     high    After global routing a delay cell is put in     run r14: scan inputs under 10 ps
+      (``g_slot[30].new_node_reg[3]`` to                      front of every scan input, scan enable and      at FF fell from 238 to one, at
+      ``g_slot[17].new_node_reg[3]/SI``), and 238             lockup latch under 16 ps at FF (estimated), so  +8.5 ps, which misses the margin
+      scan inputs were under 10 ps. A parent that             that 10 ps remain after extraction. Functional  by 1.5 ps; hold WNS at FF +3.4 ps
+      times the block flat or from its Liberty view           paths stay at 2 ps past zero (specification,    at a macro input
       reads hold 4 to 6 ps worse than the block               section 10.7).
       alone, which would fail those paths.
 R23   Nothing reported the clock insertion delay,     medium  ``flow/clock_report.tcl`` reports insertion     the script on r12's database

@@ -27,7 +27,7 @@ Item                   Value
 =====================  ==========================================
 Die                    268.92 x 134.46 um (2:1), 36,158 um2
 Core                   266.76 x 132.30 um, 1.08 um in from each edge
-Starting utilization   52.8% at the floorplan (r12)
+Starting utilization   52.7% at the floorplan (r14)
 Orientation            N only, the macro row along the north edge
 Signal layers          M1 to M7
 Supply layers          M1 and M2 rails, M5 to M9 straps
@@ -44,7 +44,7 @@ the block and reaches its supply only through the bumps of section 4.
 Every signal pin is on M5 on the 48 nm track grid. The wide interfaces and
 ``clk`` sit on the south edge in the queue manager's pin order, west to east,
 and the scan and TAP pins on the north edge over the western columns. The
-table gives the groups in order along each edge, from the floorplan of r12.
+table gives the groups in order along each edge, from the floorplan of r14.
 
 =======================  ======  ======  ================
 Interface                Edge    Pins    x (um)
@@ -95,14 +95,14 @@ block leaves of that limit. The table gives the block's figures.
 ==============================  ========  ========  ========  ======================
 Workload                        Power     VDD drop  VSS drop  Share of the 2.4%
 ==============================  ========  ========  ========  ======================
-bench, full event rate          76.25 mW  0.98%     0.87%     41% (VDD)
-BIST on all nine macros         75.46 mW  1.32%     1.15%     55% (VDD)
+bench, full event rate          76.36 mW  0.98%     0.87%     41% (VDD)
+BIST on all nine macros         75.56 mW  1.33%     1.15%     55% (VDD)
 ==============================  ========  ========  ========  ======================
 
-The bench figures are the sign-off command's on run r12. The BIST figures
-are ``flow/ir.tcl`` of ae5090a on the same database, with the BIST
-simulation's activity and each macro's Liberty power plus its figure from
-the specification.
+The bench figures are the sign-off command's on run r14. The BIST figures
+are ``flow/ir.tcl`` on the same database, with the BIST simulation's
+activity and each macro's Liberty power plus its figure from the
+specification.
 
 5 Clocks
 ========
@@ -112,15 +112,15 @@ the 50 MHz test clock and is asynchronous to ``clk``. The parent's tree must
 balance to the block's insertion delay at ``clk``. The table gives the
 insertion delay from the ``clk`` pin to the register and macro clock pins,
 with the extracted wires and without derates, from
-``flow/clock_report.tcl`` on r12.
+``flow/clock_report.tcl`` on r14.
 
 =======  ======  ===========================  ===========================  ========
 Clock    Corner  Registers min/mean/max (ps)  Macros min/mean/max (ps)     Skew
 =======  ======  ===========================  ===========================  ========
-clk      SS      267.6 / 321.6 / 356.8        323.2 / 370.6 / 410.5        89.2 ps
-clk      FF      156.6 / 186.1 / 212.0        186.0 / 226.5 / 263.1        55.4 ps
-tck      SS      230.3 / 247.2 / 258.4                                     28.2 ps
-tck      FF      137.1 / 147.6 / 154.1                                     17.0 ps
+clk      SS      267.8 / 321.7 / 357.7        322.8 / 371.1 / 410.4        90.0 ps
+clk      FF      156.9 / 186.1 / 212.5        185.8 / 227.0 / 262.8        55.7 ps
+tck      SS      229.9 / 247.0 / 258.2                                     28.2 ps
+tck      FF      136.9 / 147.5 / 154.3                                     17.4 ps
 =======  ======  ===========================  ===========================  ========
 
 The figures start at the clock edge on the pin as the functional SDC drives
@@ -134,23 +134,23 @@ written without a driving cell and carry the insertion delay in their arcs.
 Each corner has a late view (``qme_slow.lib``, ``qme_fast.lib``) and an
 early view (``qme_slow_early.lib``, ``qme_fast_early.lib``). They are read
 with ``read_liberty -max`` and ``read_liberty -min``, because the timing
-model writes one clock-to-output delay and the early one is 32 to 58 ps
-shorter at SS. The views include the block's clock insertion delay and its
+model writes one clock-to-output delay and the early one is 52 to 86 ps
+shorter at SS and 29 to 47 ps at FF over the 458 output arcs of run r14. The views include the block's clock insertion delay and its
 5% derates (10% on the macros), so the parent must time them with
 propagated clocks and must not derate the block's arcs again. With ideal
 clocks at the parent, the clock-to-output arcs lose the insertion delay. The
 table compares a few arcs of the SS views with the block's own timing in
-``flow/views_timing.tcl`` on run r12, in ps.
+``flow/views_timing.tcl`` on run r14, in ps.
 
 ================  ================================  =======  =======
 Port              Arc                               Block    View
 ================  ================================  =======  =======
-``ev_valid[0]``   setup to ``clk`` rise, rise       7.90     7.90
-``ev_valid[0]``   hold to ``clk`` rise, rise        173.43   173.43
-``jtag_tdi``      hold to ``jtag_tck`` rise, rise   115.58   115.58
-``lnk_valid[0]``  late from ``clk`` at 4 fF, rise   503.17   503.17
-``lnk_valid[0]``  early from ``clk`` at 4 fF, rise  432.62   432.62
-``jtag_tdo``      late from ``jtag_tck`` fall       425.62   425.62
+``ev_valid[0]``   setup to ``clk`` rise, rise       7.64     7.64
+``ev_valid[0]``   hold to ``clk`` rise, rise        174.60   174.60
+``jtag_tdi``      hold to ``jtag_tck`` rise, rise   113.60   113.60
+``lnk_valid[0]``  late from ``clk`` at 4 fF, rise   502.30   502.30
+``lnk_valid[0]``  early from ``clk`` at 4 fF, rise  431.80   431.80
+``jtag_tdo``      late from ``jtag_tck`` fall       426.91   426.91
 ================  ================================  =======  =======
 
 ``scripts/views_check.py`` compares 44 arcs at each corner and fails on a

@@ -1007,16 +1007,16 @@ raised the leaf's clock slew at its registers to 99 ps in run r08, against the 6
 The chip places the block once per pipe and balances its own tree to the
 block's insertion delay at ``clk``. ``flow/clock_report.tcl`` measures it on
 the final database with the extracted wires, one corner per session and
-without derates. The table gives the figures of run r12, from the clock
+without derates. The table gives the figures of run r14, from the clock
 edge at the pin through the SDC's ``BUFx4`` driving cell.
 
 =======  ======  ===========================  ===========================  ============  ==============
 Clock    Corner  Registers min/mean/max (ps)  Macros min/mean/max (ps)     Skew (ps)     Port regs skew
 =======  ======  ===========================  ===========================  ============  ==============
-clk      SS      267.6 / 321.6 / 356.8        323.2 / 370.6 / 410.5        89.2          50.5
-clk      FF      156.6 / 186.1 / 212.0        186.0 / 226.5 / 263.1        55.4          37.8
-tck      SS      230.3 / 247.2 / 258.4                                     28.2          25.9
-tck      FF      137.1 / 147.6 / 154.1                                     17.0          16.0
+clk      SS      267.8 / 321.7 / 357.7        322.8 / 371.1 / 410.4        90.0          50.9
+clk      FF      156.9 / 186.1 / 212.5        185.8 / 227.0 / 262.8        55.7          38.7
+tck      SS      229.9 / 247.0 / 258.2                                     28.2          26.6
+tck      FF      136.9 / 147.5 / 154.3                                     17.4          16.7
 =======  ======  ===========================  ===========================  ============  ==============
 
 The ``clk`` tree is 6 to 9 cells deep and holds 1,474 buffers and inverters
@@ -1249,4 +1249,7 @@ up to three rounds, so that the detailed router routes the new nets with all
 others. The ECO counts the shift-path endpoints under 10 ps on the extracted
 database and adds cells there only when a hold miss makes it route again,
 because the incremental detailed route of the routed block stopped with
-DRT-1231 on pins of untouched nets (r13).
+DRT-1231 on pins of untouched nets (r13). In run r14 this step put 2,785
+cells in front of shift-path endpoints, adding 203 um2. After extraction one
+scan input stayed under 10 ps, at +8.5 ps, and every other at +10.2 ps or
+more, against 238 under 10 ps in r12.

@@ -27,6 +27,7 @@ r10   301f8fc (clean clone)         ECO swaps     +20.5       0.00           +2.
 r11   cd4aba0 (clean clone)         5_2_route     +48.95      0.00           +10.0       0         7         19,308
 r12   fedc60c (clean clone)         ECO swaps     +22.7       0.00           +3.3        0         0         9,808 cells
 r13   ae5090a, 3c00f92 (clean)      ECO route     stopped     in ECO route   +3.3        0         0         not read
+r14   2c59081 (clean), be4dc88      ECO swaps     +22.5       0.00           +3.4        0         0         10,011
 ====  ============================  ============  ==========  =============  ==========  ========  ========  =============
 
 For r05 and r06 the figures are the flow's own after the clock tree and at
@@ -37,7 +38,8 @@ Records: ``r01-first-synthesis.rst``, ``r02-placed-trial.rst``,
 ``r03-route-attempt.rst``, ``r04-pin-access.rst``, ``r05-first-route.rst``,
 ``r07-frozen-rtl.rst`` (with r06), ``r08-pin-tracks.rst``,
 ``r09-eco-swaps.rst``, ``r10-hold-swaps.rst``,
-``r11-first-full-rtl.rst``, ``r12-clean-build.rst``, ``r13-clean-rebuild.rst``. For r08 and r09 the
+``r11-first-full-rtl.rst``, ``r12-clean-build.rst``, ``r13-clean-rebuild.rst``,
+``r14-release-rebuild.rst``. For r08 and r09 the
 figures are the sign-off command's on the routed database (setup at SS, hold
 worst of SS and FF, cell area without macros). The macros take 9,130 um2 of
 each area. For r10 the figures are the ECO's own, in the functional SDC
@@ -48,4 +50,5 @@ column is the detailed router's count in its stubborn-tiles iteration,
 where the run was stopped. For r12 the figures are the sign-off command's
 on the ECO variant, as for r08 and r09. For r13 the hold figure is the
 ECO's own before its routing stopped, and the DRC column is the main
-route's last count.
+route's last count. For r14 the figures are the sign-off command's on the
+ECO variant, with the cell area in um2 without macros.
