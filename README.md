@@ -33,11 +33,11 @@ paths through a macro, the power and the IR drop are estimates.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Cells (planned size) | about 50,000 in the requirements' estimate; about 66,000 at 32 slots in the specification (section 10.6) | 66,446 synthesized with SLOTS = 32, macros included (95,399 with 64); 74,794 logic cells placed, with scan, tree, repair and the shift-path delay cells | r14, 2c59081; r01 |
-| SLOTS | 32 to 64, nearest the size | 32 | r01 |
+| Cells (planned size) | about 50,000 in the requirements' estimate; about 66,000 at 32 slots in the specification (section 10.6) | 66,446 synthesized with SLOTS = 32, macros included (95,399 with 64); 74,794 logic cells placed, with scan, tree, repair and the shift-path delay cells | r14, 2c59081; r01, 888f7e8 |
+| SLOTS | 32 to 64, nearest the size | 32 | r01, 888f7e8 |
 | Setup WNS at SS, func and bist | >= 0 | +22.5 ps (+150.9 ps in shift) | r14, 2c59081 |
 | Hold WNS, every mode, SS and FF | >= 0 | +3.4 ps at FF (func and shift, at a marker-count macro's address), +4.4 ps in bist; +10.3 ps at SS | r14, 2c59081 |
-| Shift-path hold margin at FF | 10 ps (specification, section 10.7) | +8.5 ps at one scan input, every other at +10.2 ps or more (238 under 10 ps in r12) | r14 database, own query in its record |
+| Shift-path hold margin at FF | 10 ps (specification, section 10.7) | +8.5 ps at one scan input, every other at +10.2 ps or more (238 under 10 ps in r12) | r14, 2c59081 (STA query on its final database, in its record) |
 | Router violations | 0 | 0 after iteration 8 | r14, 2c59081 |
 | DRC, LVS | clean | deck PASS (258 rules, 76 of 378 windows), LVS PASS | r14, 2c59081 |
 | Outline | 2:1, 52% start, die at most 36,160 um2 | 268.92 x 134.46 um (36,159 um2), 52.7% at the floorplan, 55.3% routed | r14, 2c59081 |
@@ -46,10 +46,10 @@ paths through a macro, the power and the IR drop are estimates.
 | SLVT share | at most 35% | 17.0% of 74,794 logic cells (14.3% of their area); filler, decap, tap and macros left out | r14, 2c59081 |
 | Signal layers | M1 to M7 | no net above M7 | r14, 2c59081 |
 | Static IR drop | at most 2.4% at the workload | 0.98% VDD, 0.87% VSS at the bench workload (76.36 mW, sign-off); 1.33% VDD, 1.15% VSS at the BIST workload (75.56 mW, `flow/ir.tcl`) | r14, 2c59081 |
-| Clock insertion delay | reported for the chip's tree | clk 267.8 to 357.7 ps at SS (mean 321.7), 156.9 to 212.5 ps at FF; skew 90.0 and 55.7 ps | r14, `flow/clock_report.tcl` |
-| Redirect latency | at most 5 cycles | 4 cycles, pin to pin | r14 sign-off bench |
-| Migration cycles | at most 16 | 16 (worst of 353 migrations) | r14 sign-off bench |
-| Events per cycle | 4 | 4.0, all four lanes every cycle for 12,000 cycles | r14 sign-off bench |
+| Clock insertion delay | reported for the chip's tree | clk 267.8 to 357.7 ps at SS (mean 321.7), 156.9 to 212.5 ps at FF; skew 90.0 and 55.7 ps | r14, 2c59081 (`flow/clock_report.tcl`) |
+| Redirect latency | at most 5 cycles | 4 cycles, pin to pin | r14, 2c59081 (sign-off bench) |
+| Migration cycles | at most 16 | 16 (worst of 353 migrations) | r14, 2c59081 (sign-off bench) |
+| Events per cycle | 4 | 4.0, all four lanes every cycle for 12,000 cycles | r14, 2c59081 (sign-off bench) |
 | Bench runs on RTL | all pass | 16 of 16 items | r14, 2c59081 |
 | Bench on the netlists | all pass | 24 of 24 items, synthesized and final, from seeds 1 to 3 and all ones | r14, 2c59081 |
 | Coverage | 90% of lines and branches | 99.4% lines, 97.1% branches, no exclusion | r14, 2c59081 |
@@ -76,6 +76,14 @@ misses the specification's 10 ps margin by 1.5 ps. Hold at FF passes by
 margin for functional paths. Figures through the fakeram macros (their
 timing, power and IR share) rest on typical-only views and the
 specification's power figures, and are estimates.
+
+Closed in r14: timing in all three modes at SS and FF, the scan shift and
+BIST simulations of the final netlist, IR drop at both workloads, the Vt
+mix, the outline, the hand-off views and reports. Open: the shift-path hold
+margin (one scan input at +8.5 ps against 10 ps), which stands in
+[signoff/pending](signoff/pending) as `shift-hold-margin`. It was entered
+after the release run, so a release run of the current commit would count
+it as open.
 
 The project needs the installed `signoff` command as its sign-off; only its
 verdict SIGNOFF PASS counts as signed off. The project's own scripts cover
