@@ -25,7 +25,7 @@ gives its sizes.
 =====================  ==========================================
 Item                   Value
 =====================  ==========================================
-Die                    268.92 x 134.46 um (2:1), 36,158 um2
+Die                    268.92 x 134.46 um (2:1), 36,159 um2
 Core                   266.76 x 132.30 um, 1.08 um in from each edge
 Starting utilization   52.7% at the floorplan (r14)
 Orientation            N only, the macro row along the north edge
@@ -135,8 +135,9 @@ Each corner has a late view (``qme_slow.lib``, ``qme_fast.lib``) and an
 early view (``qme_slow_early.lib``, ``qme_fast_early.lib``). They are read
 with ``read_liberty -max`` and ``read_liberty -min``, because the timing
 model writes one clock-to-output delay and the early one is 52 to 86 ps
-shorter at SS and 29 to 47 ps at FF over the 458 output arcs of run r14. The views include the block's clock insertion delay and its
-5% derates (10% on the macros), so the parent must time them with
+shorter at SS and 29 to 47 ps at FF over the 458 output arcs of run r14.
+The views include the block's clock insertion delay and its 5% derates
+(10% on the macros), so the parent must time them with
 propagated clocks and must not derate the block's arcs again. With ideal
 clocks at the parent, the clock-to-output arcs lose the insertion delay. The
 table compares a few arcs of the SS views with the block's own timing in

@@ -34,7 +34,8 @@ clock tree               4,765 + 5 hold buffers, setup +50.66 ps,         6 min
                          hold +9.90 ps, as r12
 global route             0 overflow, 514 hold buffers, 19,308 um2 at      11 min
                          55%, as r12; then 2,785 shift-path delay cells
-detailed route           0 violations after 9 iterations, peak 34.9 GB    2 h 47 min
+detailed route           0 violations after 9 iterations, peak 34.9 GB,   2 h 47 min
+                         2 h 44 min of it in the iterations
 final report             19,511 um2 at 55%                                4 min
 =======================  ===============================================  ==========
 
