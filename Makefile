@@ -22,7 +22,7 @@ REPORTS   = $(WORK_HOME)/reports/asap7/qme/$(FLOW_VARIANT)
 FLOORPLAN = $(WORK_HOME)/floorplan/$(FLOW_VARIANT)
 
 .PHONY: all synth floorplan place cts route final eco views handoff plan ir congestion picture snapshot triage check-floorplan model bench early xcheck ci clean-flow \
-        scan-final xcheck-final bist-final vt-final check-final ir-bist clock-final chain-order own-final handoff-ir views-write views-check tap-map signoff
+        scan-final xcheck-final bist-final vt-final check-final ir-bist clock-final chain-order own-final handoff-ir views-write views-check tap-map shift-hold signoff
 
 all: place
 
@@ -123,6 +123,13 @@ handoff: views
 	    CORNERS=$$corner QME_TIMING_MODE=$$mode QME_TIMING_DB=$(SIGNED)/6_final.odb \
 	    QME_TIMING_SPEF=$(SIGNED)/6_final.spef QME_TIMING_OUT=$(CURDIR)/$(HANDOFF)/timing || exit 1; \
 	done; done
+
+# Shift-path endpoints under the 10 ps margin at FF, in the shift SDC
+SHIFT_MARGIN ?= 10
+
+shift-hold:
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold_report.tcl RUN_LOG_NAME_STEM=shift_hold \
+	  CORNERS=fast QME_SHIFT_MARGIN=$(SHIFT_MARGIN) QME_TIMING_DB=$(SIGNED)/6_final.odb QME_TIMING_SPEF=$(SIGNED)/6_final.spef
 
 # The drop reports read the BIST run of ir-bist and the bench workload of the
 # sign-off run, both of which follow the hand-off.

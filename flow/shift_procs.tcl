@@ -16,19 +16,30 @@ proc shift_case_values {on} {
 
 # Shift-path endpoints under the margin with the shift case values: scan
 # inputs and enables of the scan flops, and the lockup latches' data pins.
-proc scan_hold_pins {margin} {
+# Each is given as its pin, its slack in ps and its start pin, read before
+# the case values change, because that frees the path ends.
+proc shift_path_ends {margin} {
   shift_case_values 1
   set ends [find_timing_paths -path_delay min -group_path_count 20000 -endpoint_path_count 1 -slack_max $margin]
-  set pins {}
+  set shift_ends {}
   foreach path_end $ends {
     set pin [$path_end pin]
     if {[$pin is_top_level_port]} { continue }
     set port [get_property $pin lib_pin_name]
     set cell [[[$pin instance] cell] name]
     if {$port in {SI SE} || ([string match DLLx1_* $cell] && $port eq "D")} {
-      lappend pins [get_full_name $pin]
+      set start [get_full_name [[[$path_end path] start_path] pin]]
+      lappend shift_ends [list [get_full_name $pin] [sta::time_sta_ui [$path_end slack]] $start]
     }
   }
   shift_case_values 0
+  return $shift_ends
+}
+
+proc scan_hold_pins {margin} {
+  set pins {}
+  foreach end [shift_path_ends $margin] {
+    lappend pins [lindex $end 0]
+  }
   return $pins
 }

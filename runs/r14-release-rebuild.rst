@@ -258,7 +258,10 @@ SPEF, found 8 shift-path endpoints under 12 ps, the worst
 ``g_slot[4].new_node_reg[8]/SI`` at +8.52 ps and the next at +10.26 ps. So
 one scan input misses the 10 ps margin of the specification by 1.5 ps;
 every functional hold path keeps the ECO's 2 ps. The query was a session of
-its own on the final database, not part of ``make signoff``.
+its own on the final database, not part of ``make signoff``. It is committed
+after the run as ``make shift-hold`` (``flow/shift_hold_report.tcl``), which
+gave the same eight endpoints and slacks on r14's database with
+``SHIFT_MARGIN=12``.
 
 Before and after
 ================

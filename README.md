@@ -37,7 +37,7 @@ paths through a macro, the power and the IR drop are estimates.
 | SLOTS | 32 to 64, nearest the size | 32 | r01, 888f7e8 |
 | Setup WNS at SS, func and bist | >= 0 | +22.5 ps (+150.9 ps in shift) | r14, 2c59081 |
 | Hold WNS, every mode, SS and FF | >= 0 | +3.4 ps at FF (func and shift, at a marker-count macro's address), +4.4 ps in bist; +10.3 ps at SS | r14, 2c59081 |
-| Shift-path hold margin at FF | 10 ps (specification, section 10.7) | +8.5 ps at one scan input, every other at +10.2 ps or more (238 under 10 ps in r12) | r14, 2c59081 (STA query on its final database, in its record) |
+| Shift-path hold margin at FF | 10 ps (specification, section 10.7) | +8.5 ps at one scan input, every other at +10.2 ps or more (238 under 10 ps in r12) | r14, 2c59081 (`make shift-hold` on its final database) |
 | Router violations | 0 | 0 after iteration 8 | r14, 2c59081 |
 | DRC, LVS | clean | deck PASS (258 rules, 76 of 378 windows), LVS PASS | r14, 2c59081 |
 | Outline | 2:1, 52% start, die at most 36,160 um2 | 268.92 x 134.46 um (36,159 um2), 52.7% at the floorplan, 55.3% routed | r14, 2c59081 |
@@ -140,6 +140,7 @@ Other targets:
 | `make eco` | timing ECO on the routed database as the variant NAME_eco: threshold-voltage swaps for setup and hold in the functional SDC with the shift case values, and hold buffers with incremental routing only for a miss that the swaps leave (`flow/eco_hold.tcl`, `flow/eco_hold_repair.tcl`) |
 | `make handoff` | the views and reports of the table above |
 | `make signoff` | everything above from a clean checkout, the own checks of the final netlist, `signoff run` and the IR reports |
+| `make shift-hold` | shift-path endpoints under 10 ps of hold at FF on the final database, in the shift SDC (`flow/shift_hold_report.tcl`) |
 | `make triage STAGE=5_1_grt` | timing of every mode at SS and FF, worst paths by unit |
 | `make ir STAGE=3_place` | static IR drop from the bump feed points |
 | `make picture` | routed layout and placement pictures of the final database |
