@@ -22,7 +22,7 @@ REPORTS   = $(WORK_HOME)/reports/asap7/qme/$(FLOW_VARIANT)
 FLOORPLAN = $(WORK_HOME)/floorplan/$(FLOW_VARIANT)
 
 .PHONY: all synth floorplan place cts route final eco views handoff plan ir congestion picture snapshot triage check-floorplan model bench early xcheck ci clean-flow \
-        scan-final xcheck-final bist-final vt-final check-final ir-bist clock-final chain-order own-final handoff-ir views-write views-check tap-map shift-hold signoff
+        scan-final xcheck-final bist-final vt-final check-final ir-bist clock-final clock-stage chain-order own-final handoff-ir views-write views-check tap-map shift-hold signoff
 
 all: place
 
@@ -217,6 +217,15 @@ MACRO_LEFS = $(foreach macro,fakeram_256x128 fakeram7_64x256 fakeram_256x64 fake
 picture:
 	$(PYTHON_EXE) flow/gds_picture.py $(SIGNED)/6_final.gds $(SIGNED_REPORTS)/qme_routed.png $(MACRO_LEFS)
 	openroad -python -exit flow/placement_picture.py $(SIGNED)/6_final.odb $(SIGNED_REPORTS)/qme_units.png
+
+# Clock tree figures of a stage before routing, with wires estimated from
+# placement: make clock-stage STAGE=4_cts
+clock-stage:
+	for corner in slow fast; do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=clock_$(STAGE)_$$corner CORNERS=$$corner \
+	    QME_CLOCK_DB=$(RESULTS)/$(STAGE).odb QME_CLOCK_SPEF=placement \
+	    QME_CLOCK_OUT=$(REPORTS)/clock_$(STAGE)_$$corner.txt || exit 1; \
+	done
 
 snapshot:
 	openroad -python -exit flow/snapshot.py dump $(RESULTS)/$(STAGE).odb $(REPORTS)/$(STAGE).json

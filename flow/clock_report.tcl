@@ -10,7 +10,12 @@ if {[llength $::env(CORNERS)] != 1 || ![dict exists $corner_names $::env(CORNERS
   error "clock_report: CORNERS must be exactly one of slow, fast (got '$::env(CORNERS)')"
 }
 set corner_label [dict get $corner_names $::env(CORNERS)]
-foreach file [list $::env(QME_CLOCK_DB) $::env(QME_CLOCK_SPEF)] {
+# QME_CLOCK_SPEF = placement estimates the wires from placement, for a
+# database from before routing; any other value names a SPEF file.
+set estimated [expr {$::env(QME_CLOCK_SPEF) eq "placement"}]
+set files [list $::env(QME_CLOCK_DB)]
+if {!$estimated} { lappend files $::env(QME_CLOCK_SPEF) }
+foreach file $files {
   if {![file readable $file]} { error "clock_report: $file is missing" }
 }
 
@@ -22,9 +27,18 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(QME_CLOCK_DB)
+if {$estimated} {
+  source $::env(QME_ROOT)/flow/layer_rc.tcl
+  estimate_parasitics -placement
+}
 read_sdc $::env(QME_ROOT)/flow/sdc/func.sdc
-read_spef $::env(QME_CLOCK_SPEF)
+# Propagated before the estimate, which gives an ideal clock's nets no wires.
 set_propagated_clock [all_clocks]
+if {$estimated} {
+  estimate_parasitics -placement
+} else {
+  read_spef $::env(QME_CLOCK_SPEF)
+}
 
 # Delays are reported without the SDC's derates, as a parent sees them.
 unset_timing_derate
@@ -36,7 +50,7 @@ proc say {text} {
   puts $text
 }
 say "Clock tree of [file tail $::env(QME_CLOCK_DB)] at $corner_label ($::env(CORNERS)), written by flow/clock_report.tcl"
-say "Parasitics [file tail $::env(QME_CLOCK_SPEF)], propagated clocks, no derates, times in ps"
+say "Parasitics [expr {$estimated ? "estimated from placement" : [file tail $::env(QME_CLOCK_SPEF)]}], propagated clocks, no derates, times in ps"
 
 # ----------------------------------------------------------------------------
 # Helpers
@@ -62,7 +76,7 @@ proc cell_kind {cell} {
   if {[$master isBlock]} { return macro }
   if {[string match ICG* $name]} { return gate }
   if {[string match BUF* $name]} { return buffer }
-  if {[string match INV* $name]} { return inverter }
+  if {[string match INV* $name] || [string match CKINV* $name]} { return inverter }
   if {[$master isSequential]} { return register }
   return logic
 }
@@ -91,14 +105,19 @@ proc walk {net level gate} {
     set cell [get_cells -of_objects $pin]
     if {[dict exists $::sinks $name]} {
       dict set ::depth $name $level
+      dict set ::sink_gated $name [expr {$gate ne ""}]
       incr sinks_here
       if {$gate ne "" && [cell_kind $cell] eq "register"} { dict incr ::gate_flops $gate }
       continue
     }
+    # An output counts only where its net reaches an input: the tree
+    # builder's dummy loads have their output on no net, or on one that
+    # the network reader keeps for a bare pin.
     set outputs {}
     foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
       set net [get_nets -quiet -of_objects $output]
       if {$net eq ""} { continue }
+      if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} { continue }
       if {$::clock in [clock_names $output]} { lappend outputs $net }
     }
     set kind [cell_kind $cell]
@@ -188,6 +207,8 @@ foreach {clock port} {clk clk tck jtag_tck} {
 
   # Sinks
   set ::sinks {}
+  set ::sink_delay {}
+  set ::sink_gated {}
   set register_delays {}
   set macro_delays {}
   set port_delays {}
@@ -199,6 +220,7 @@ foreach {clock port} {clk clk tck jtag_tck} {
     set cell [get_cells -of_objects $pin]
     set kind [cell_kind $cell]
     dict set ::sinks [get_full_name $pin] $kind
+    dict set ::sink_delay [get_full_name $pin] $delay
     if {$kind eq "macro"} {
       lappend macro_delays $delay
     } else {
@@ -247,6 +269,21 @@ foreach {clock port} {clk clk tck jtag_tck} {
     say [format "  %-6d %8d %8d %8d %8d" $level {*}$counts]
   }
   say "Tree buffers and inverters $tree_buffers, dummy loads $::dummy_loads"
+
+  # Where the spread comes from: register arrivals behind a clock gate and
+  # without one, and by the number of cells from the port.
+  set by_class {}
+  dict for {name kind} $::sinks {
+    if {$kind eq "macro"} { continue }
+    set class [expr {[dict get $::sink_gated $name] ? "behind a clock gate" : "no clock gate"}]
+    dict lappend by_class $class [dict get $::sink_delay $name]
+    dict lappend by_class "depth [dict get $::depth $name]" [dict get $::sink_delay $name]
+  }
+  say "Register insertion delay by branch:"
+  say [format "  %-28s %7s %7s %7s %6s" sinks min mean max count]
+  foreach class [lsort [dict keys $by_class]] {
+    say [format "  %-28s %s" $class [stats [dict get $by_class $class]]]
+  }
 
   # Buffer placement
   say "Leaf buffers by sinks driven (sinks:buffers): [histogram $::leaf_fanout]"

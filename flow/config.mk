@@ -80,8 +80,37 @@ export QME_SCAN_OUT_BUFFER    = BUFx4_ASAP7_75t_L
 export PRE_CTS_TCL            = $(QME_ROOT)/flow/pre_cts.tcl
 export POST_CTS_TCL           = $(QME_ROOT)/flow/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
-export HOLD_SLACK_MARGIN      = 10
+
+# The tree builder clocks the ungated registers only: clock gates and macros
+# are hung on it afterwards (flow/post_cts.tcl). Leaves of up to 12 registers
+# within 25 um, with levels kept even and macros avoided, gave the evenest
+# register tree of the trials (clock tree trials in the release 1.1 record).
+export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L} \
+  -sink_clustering_enable -repair_clock_nets -sink_clustering_size 12 \
+  -sink_clustering_max_diameter 25 -balance_levels -obstruction_aware
+
+# Each clock gate drives its 12 to 18 flops directly, as ICGx3 in LVT; the
+# gates go behind shared buffers in groups of up to 4 within 20 um.
+export QME_GATE_MASTER     = ICGx3_ASAP7_75t_L
+export QME_GATE_GROUP_SIZE = 4
+export QME_GATE_GROUP_UM   = 20
+export QME_GATE_DRIVER     = BUFx8_ASAP7_75t_L
+
+# Macros are clocked 30 ps ahead of the registers' mean at SS: the macros ask
+# 50 ps of hold at their inputs, and their output paths gain the 30 ps.
+export QME_MACRO_EARLY        = 30
+export QME_MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+
+# Tap search and sizing for skew (flow/post_cts.tcl)
+export QME_TAP_LEVELS  = 3
+export QME_TAP_ROUNDS  = 4
+export QME_TAP_SHARE   = 3
+export QME_SIZE_ROUNDS = 2
+export QME_SIZE_PS     = 5
+
+# Hold is repaired 14 ps past zero, so that functional paths keep 6 ps after
+# extraction: r14 lost up to 7 ps from the flow's estimate to sign-off.
+export HOLD_SLACK_MARGIN      = 14
 export TNS_END_PERCENT        = 100
 
 # Routed and extracted, r08 lost about 50 ps of setup and ran slew up to 70%
@@ -107,10 +136,10 @@ export QME_SCAN_DELAY_CELL   = BUFx2_ASAP7_75t_R
 # extraction and sign-off's.
 export QME_ECO_SETUP_MARGIN = 15
 
-# Hold swaps aim 2 ps past zero. The hold session, which adds buffers and
-# routes again, repairs to the same margin, so that it touches only the
-# endpoints that the swaps left.
-export QME_ECO_HOLD_MARGIN  = 2
+# Hold swaps aim 8 ps past zero, 6 ps for a parent's flat timing and 2 ps of
+# room. The hold session, which adds buffers and routes again, runs only for
+# a miss and repairs to the same margin.
+export QME_ECO_HOLD_MARGIN  = 8
 
 # Shift paths are held to 10 ps past zero at FF, the 4 to 6 ps that a
 # parent's flat timing read worse than the block alone, with room. The ECO

@@ -39,15 +39,11 @@ shift_case_values 0
 # few picoseconds worse than the block alone.
 set scan_margin $::env(QME_ECO_SCAN_HOLD_MARGIN)
 set delay_cell [lindex [get_lib_cells */$::env(QME_ECO_SCAN_DELAY_CELL)] 0]
-set delays 0
+proc insert_eco_delay_cell {cell pin name} {
+  insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -buffer_name $name -net_name ${name}_net
+}
 for {set round 0} {$round < 3} {incr round} {
-  set pins [scan_hold_pins $scan_margin]
-  puts "eco: scan delay round $round, [llength $pins] shift-path endpoints under [format %.1f $scan_margin] ps"
-  if {[llength $pins] == 0} { break }
-  foreach pin $pins {
-    set name scan_hold_delay_[incr delays]
-    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $pin] -buffer_name $name -net_name ${name}_net
-  }
+  if {[shift_delay_round $scan_margin $round eco_scan_hold_delay [list insert_eco_delay_cell $delay_cell]] == 0} { break }
 }
 report_mode "after the scan delay cells, functional"
 report_shift "after the scan delay cells, shift case values"

@@ -3,11 +3,11 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
-# Macro clock pins onto the nearest leaf of the register tree
+# Leaves of the register tree
 # ----------------------------------------------------------------------------
 # A leaf is a net of the tree builder's buffers that clocks registers and
-# leads back through buffers alone to the macro's own root net, so gated
-# branches and the tck tree are never chosen.
+# leads back through buffers alone to the sink's own root net, so the tck
+# tree is never chosen.
 proc tree_root {net} {
   while {1} {
     set driver ""
@@ -25,7 +25,7 @@ proc tree_root {net} {
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set leaves {}
+set ::qme_leaves {}
 foreach inst [$block getInsts] {
   if {![string match "clkbuf_*" [$inst getName]]} { continue }
   foreach iterm [$inst getITerms] {
@@ -38,19 +38,14 @@ foreach inst [$block getInsts] {
         lappend registers [$sink getInst]
       }
     }
-    if {[llength $registers]} { lappend leaves [list $net [tree_root $net] $registers] }
+    if {[llength $registers]} { lappend ::qme_leaves [list $net [tree_root $net] $registers] }
   }
 }
 
-foreach entry $::qme_macro_clocks {
-  lassign $entry inst root
-  set iterm [$inst findITerm clk]
-  set pin_box [$iterm getBBox]
-  set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+proc nearest_leaf {root px py} {
   set best ""
   set best_distance 1e18
-  foreach leaf $leaves {
+  foreach leaf $::qme_leaves {
     lassign $leaf net leaf_root registers
     if {$leaf_root ne $root} { continue }
     foreach register $registers {
@@ -59,30 +54,348 @@ foreach entry $::qme_macro_clocks {
       if {$distance < $best_distance} {
         set best_distance $distance
         set best $net
-        set best_location [$register getLocation]
       }
     }
   }
-  if {$best eq ""} {
-    error "no register leaf of $root found for [$inst getName]"
-  }
-
-  # The macro gets a buffer of its own at the leaf's level, driven from the
-  # leaf's parent net. Hung on the leaf itself, the macro pin and its wire
-  # slowed the leaf's edge at its registers past the clock slew limit.
-  set leaf_buffer [[$best getFirstOutput] getInst]
-  set parent [[$leaf_buffer findITerm A] getNet]
-  set name [string map {/ _} [$inst getName]]
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_macro_$name]
-  set macro_net [odb::dbNet_create $block clk_macro_$name]
-  $macro_net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $macro_net
-  $iterm connect $macro_net
-  $buffer setLocation {*}$best_location
-  $buffer setPlacementStatus PLACED
-  puts "post_cts: [$inst getName] clock on [$buffer getName] beside [$leaf_buffer getName], [format %.1f [expr {$best_distance / double($dbu)}]] um away"
+  if {$best eq ""} { error "no register leaf of $root found near ($px, $py)" }
+  return [list $best $best_distance]
 }
+
+proc iterm_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A setting of flow/config.mk, which must be given.
+proc setting {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} { error "post_cts: $name is not set" }
+  return $::env($name)
+}
+
+# A new clock buffer and the net that it drives, at a location.
+proc clock_driver {name master x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_$name]
+  set net [odb::dbNet_create $block clk_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# ----------------------------------------------------------------------------
+# Clock gates in groups, each group behind a buffer of its own
+# ----------------------------------------------------------------------------
+# A gate drives its flops directly, so that no tree stands below it. Gates
+# that lie together, up to QME_GATE_GROUP_SIZE within QME_GATE_GROUP_UM, share
+# one buffer at their centre, which the tap search below hangs on the tree.
+set group_size [setting QME_GATE_GROUP_SIZE]
+set group_um [setting QME_GATE_GROUP_UM]
+set gate_master [setting QME_GATE_DRIVER]
+set pending {}
+foreach entry $::qme_gate_clocks {
+  lassign $entry inst root
+  lassign [iterm_center [$inst findITerm GCLK]] x y
+  lappend pending [list $inst $x $y $root]
+}
+set pending [lsort -integer -index 1 $pending]
+set ::qme_hangs {}
+set groups 0
+while {[llength $pending] > 0} {
+  lassign [lindex $pending 0] seed sx sy root
+  set members {}
+  set rest {}
+  foreach entry $pending {
+    lassign $entry inst x y
+    if {[llength $members] < $group_size && abs($x - $sx) + abs($y - $sy) <= $group_um * $dbu} {
+      lappend members $entry
+    } else {
+      lappend rest $entry
+    }
+  }
+  set pending $rest
+  set cx 0
+  set cy 0
+  foreach entry $members {
+    set cx [expr {$cx + [lindex $entry 1]}]
+    set cy [expr {$cy + [lindex $entry 2]}]
+  }
+  set cx [expr {$cx / [llength $members]}]
+  set cy [expr {$cy / [llength $members]}]
+  set buffer [clock_driver gate_[incr groups] $gate_master $cx $cy]
+  set flops {}
+  foreach entry $members {
+    set inst [lindex $entry 0]
+    [$inst findITerm CLK] connect [[$buffer findITerm Y] getNet]
+    foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$sink isInputSignal]} { lappend flops "[[$sink getInst] getName]/[[$sink getMTerm] getName]" }
+    }
+  }
+  lappend ::qme_hangs [list $buffer $root $flops 0]
+}
+puts "post_cts: [llength $::qme_gate_clocks] clock gates in $groups groups"
+
+# ----------------------------------------------------------------------------
+# Macro clock pins through a buffer at the pin
+# ----------------------------------------------------------------------------
+# Each macro gets a buffer of its own just outside its edge beside its
+# clock pin, hung on the tree by the tap search below so that the macro is
+# clocked QME_MACRO_EARLY ps ahead of the registers' mean.
+set macro_master [setting QME_MACRO_CLOCK_BUFFER]
+set macro_early [setting QME_MACRO_EARLY]
+foreach entry $::qme_macro_clocks {
+  lassign $entry inst root
+  set iterm [$inst findITerm clk]
+  lassign [iterm_center $iterm] px py
+  set box [$inst getBBox]
+  set width [[[ord::get_db] findMaster $macro_master] getWidth]
+  if {$px - [$box xMin] < [$box xMax] - $px} {
+    set x [expr {[$box xMin] - $width - $dbu}]
+  } else {
+    set x [expr {[$box xMax] + $dbu}]
+  }
+  set buffer [clock_driver macro_[string map {/ _} [$inst getName]] $macro_master $x $py]
+  $iterm connect [[$buffer findITerm Y] getNet]
+  lappend ::qme_hangs [list $buffer $root [list "[$inst getName]/clk"] $macro_early]
+}
+
+# ----------------------------------------------------------------------------
+# Tap search
+# ----------------------------------------------------------------------------
+# Each new buffer is hung on a net of the path from its nearest leaf to the
+# root, the one whose arrival lets its sinks meet the registers' mean
+# arrival, less its early offset. It starts QME_TAP_LEVELS above the leaf;
+# then the delay from its tap to its sinks is measured and the tap chosen
+# again from it, for QME_TAP_ROUNDS rounds.
+set rounds [setting QME_TAP_ROUNDS]
+set tap_levels [setting QME_TAP_LEVELS]
+set ::clock_tree_built 1
+read_sdc $::env(QME_SDC)
+set_propagated_clock [all_clocks]
+
+proc pin_arrival {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} { error "post_cts: no pin $name" }
+  return [get_property $pin arrival_max_rise]
+}
+
+proc net_arrival {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return 0.0 }
+  return [pin_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+}
+
+# The nets from a leaf up to the tree's first buffer.
+proc ancestors {leaf} {
+  set nets [list $leaf]
+  set net $leaf
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match "clkbuf_*" [[$driver getInst] getName]]} { break }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {[$net getFirstOutput] eq "NULL"} { break }
+    lappend nets $net
+  }
+  return $nets
+}
+
+proc registers_mean {} {
+  set sum 0.0
+  set count 0
+  foreach leaf_entry $::qme_leaves {
+    foreach register [lindex $leaf_entry 2] {
+      if {[$register findITerm CLK] eq "NULL"} { continue }
+      set sum [expr {$sum + [pin_arrival "[$register getName]/CLK"]}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count}]
+}
+
+# A new buffer never hangs on a tree net itself, whose other loads would
+# slow with it, but on a copy of the net's driver beside it, driven from the
+# same input: the tree sees one more input pin, and the wire to the new
+# buffer stays on the copy's own net. Up to QME_TAP_SHARE buffers that
+# choose the same net share a copy.
+set ::qme_clones {}
+set ::qme_clone_loads [setting QME_TAP_SHARE]
+proc clone_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+  return $loads
+}
+proc tap_clone {net} {
+  set name [$net getName]
+  if {[dict exists $::qme_clones $name]} {
+    foreach clone_net [dict get $::qme_clones $name] {
+      if {[clone_loads $clone_net] < $::qme_clone_loads} { return $clone_net }
+    }
+  }
+  set block [ord::get_db_block]
+  set driver [[$net getFirstOutput] getInst]
+  set index [incr ::qme_clone_count]
+  set clone [odb::dbInst_create $block [$driver getMaster] clkbuf_tap_$index]
+  set clone_net [odb::dbNet_create $block clk_tap_$index]
+  $clone_net setSigType CLOCK
+  [$clone findITerm A] connect [[$driver findITerm A] getNet]
+  [$clone findITerm Y] connect $clone_net
+  $clone setLocation {*}[$driver getLocation]
+  $clone setPlacementStatus PLACED
+  dict lappend ::qme_clones $name $clone_net
+  return $clone_net
+}
+set ::qme_clone_count 0
+
+proc hang_on {buffer net} {
+  set iterm [$buffer findITerm A]
+  if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+  $iterm connect [tap_clone $net]
+  dict set ::qme_tap_of [$buffer getName] $net
+}
+
+set paths {}
+set ::qme_tap_of {}
+foreach hang $::qme_hangs {
+  set buffer [lindex $hang 0]
+  lassign [$buffer getLocation] x y
+  set chain [ancestors [lindex [nearest_leaf [lindex $hang 1] $x $y] 0]]
+  dict set paths [$buffer getName] $chain
+  hang_on $buffer [lindex $chain [expr {min($tap_levels, [llength $chain] - 1)}]]
+}
+
+for {set round 0} {$round < $rounds} {incr round} {
+  estimate_parasitics -placement
+  set target [registers_mean]
+  set worst 0.0
+  set moves {}
+  foreach hang $::qme_hangs {
+    lassign $hang buffer root sinks early
+    set tap [dict get $::qme_tap_of [$buffer getName]]
+    set sum 0.0
+    foreach sink $sinks { set sum [expr {$sum + [pin_arrival $sink]}] }
+    set error [expr {$sum / [llength $sinks] - ($target - $early)}]
+    set worst [expr {max($worst, abs($error))}]
+    set wanted [expr {[net_arrival $tap] - $error}]
+    set best $tap
+    set best_cost [expr {abs($error)}]
+    foreach net [dict get $paths [$buffer getName]] {
+      set cost [expr {abs([net_arrival $net] - $wanted)}]
+      if {$cost < $best_cost} { set best_cost $cost; set best $net }
+    }
+    if {$best ne $tap} { lappend moves [list $buffer $best] }
+  }
+  puts [format "post_cts: tap round %d, registers' mean %.1f ps, worst error %.1f ps, %d taps to move" $round $target $worst [llength $moves]]
+  if {[llength $moves] == 0 || $round == $rounds - 1} { break }
+  foreach entry $moves { hang_on {*}$entry }
+}
+
+# Copies left without a load are removed.
+set kept 0
+dict for {name clone_nets} $::qme_clones {
+  foreach clone_net $clone_nets {
+    if {[clone_loads $clone_net] == 0} {
+      odb::dbInst_destroy [[$clone_net getFirstOutput] getInst]
+      odb::dbNet_destroy $clone_net
+    } else {
+      incr kept
+    }
+  }
+}
+puts "post_cts: $kept tap copies kept"
+foreach hang $::qme_hangs {
+  set buffer [lindex $hang 0]
+  set tap [dict get $::qme_tap_of [$buffer getName]]
+  puts "post_cts: [$buffer getName] on a copy of [$tap getName]'s driver, level [lsearch [dict get $paths [$buffer getName]] $tap] above its leaf, [llength [lindex $hang 2]] sinks"
+}
+
+# ----------------------------------------------------------------------------
+# Skew by sizing, level by level from the root
+# ----------------------------------------------------------------------------
+# The tree builder leaves uneven loads behind (one fanout buffer drove 16
+# leaves where others drove 6, 38 ps apart in trial y1). Each buffer and
+# clock gate of the clk tree is sized one step at a time by the mean arrival
+# of the registers below it against the mean of all registers: a subtree
+# more than QME_SIZE_PS late takes a stronger cell, one as much early a
+# weaker one. The levels go from the root down, one level a round, so that
+# a level is sized against the levels above it as already sized; each level
+# has QME_SIZE_ROUNDS rounds.
+set size_rounds [setting QME_SIZE_ROUNDS]
+set size_ps [setting QME_SIZE_PS]
+set ladders [list \
+  {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
+  {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}]
+
+# Register clock pins below a net, through tree buffers and clock gates;
+# each tree cell found is filed by its depth below the root.
+proc walk_sizable {net depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match "clkbuf_*" [$inst getName]] || [string match ICG* [$master getName]]} {
+      set out [$inst getFirstOutput]
+      if {$out eq "NULL" || [$out getNet] eq "NULL"} { continue }
+      set below [walk_sizable [$out getNet] [expr {$depth + 1}]]
+      if {[llength $below] > 0} {
+        dict lappend ::qme_sizable $depth [list $inst $below]
+        lappend found {*}$below
+      }
+    } elseif {[$master isSequential] && ![$master isBlock]} {
+      lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $found
+}
+
+proc register_arrivals {pins} {
+  set arrival {}
+  foreach pin $pins { dict set arrival $pin [pin_arrival $pin] }
+  return $arrival
+}
+
+proc mean_of {arrival pins} {
+  set total 0.0
+  foreach pin $pins { set total [expr {$total + [dict get $arrival $pin]}] }
+  return [expr {$total / [llength $pins]}]
+}
+
+set ::qme_sizable {}
+set all_registers [walk_sizable [$block findNet clk] 0]
+set levels [lsort -integer [dict keys $::qme_sizable]]
+puts "post_cts: [llength $all_registers] registers below [llength $levels] levels of clock cells to size"
+foreach level $levels {
+  for {set round 0} {$round < $size_rounds} {incr round} {
+    estimate_parasitics -placement
+    set arrival [register_arrivals $all_registers]
+    set target [mean_of $arrival $all_registers]
+    set values [dict values $arrival]
+    set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+    set changed 0
+    foreach entry [dict get $::qme_sizable $level] {
+      lassign $entry inst registers
+      set error [expr {[mean_of $arrival $registers] - $target}]
+      if {abs($error) < $size_ps} { continue }
+      set master [[$inst getMaster] getName]
+      foreach ladder $ladders {
+        set index [lsearch $ladder $master]
+        if {$index < 0} { continue }
+        set next [expr {$error > 0 ? $index + 1 : $index - 1}]
+        if {$next >= 0 && $next < [llength $ladder]} {
+          $inst swapMaster [[ord::get_db] findMaster [lindex $ladder $next]]
+          incr changed
+        }
+      }
+    }
+    puts [format "post_cts: sizing level %d round %d, mean %.1f ps, spread %.1f ps, %d of %d cells resized" \
+      $level $round $target $spread $changed [llength [dict get $::qme_sizable $level]]]
+    if {$changed == 0} { break }
+  }
+}
+estimate_parasitics -placement
+set values [dict values [register_arrivals $all_registers]]
+puts [format "post_cts: after sizing, spread %.1f ps" [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
 
 # The clock mux input joins the root net ahead of the tree's first buffer.
 foreach entry $::qme_mux_clocks {
@@ -90,6 +403,9 @@ foreach entry $::qme_mux_clocks {
   $iterm connect [$block findNet $root]
   puts "post_cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on $root"
 }
+
+# A clock tree trial stops here, before repair.
+if {[info exists ::env(QME_CTS_TRIAL)] && $::env(QME_CTS_TRIAL)} { return }
 
 # ----------------------------------------------------------------------------
 # Constraints again, now against the built tree

@@ -17,7 +17,7 @@ if {$delay_master eq "NULL"} {
 # insert_buffer had not placed r13's 2,785 cells after ten minutes, so the
 # cells are made in the database at their pins, and the detailed placer
 # legalizes them.
-proc insert_delay_cell {pin name master} {
+proc insert_delay_cell_at {master pin name} {
   set block [ord::get_db_block]
   set iterm [sta::sta_to_db_pin [get_pins $pin]]
   set net [$iterm getNet]
@@ -38,23 +38,21 @@ puts "post_global_route: shift case values, before the delay cells"
 report_worst_slack -min
 shift_case_values 0
 
-global_route -start_incremental
+# Each round's cells are legalized and their nets routed before the next
+# round reads the paths, so that it sees them with wires.
 set delays 0
 for {set round 0} {$round < 3} {incr round} {
-  set pins [scan_hold_pins $scan_margin]
-  puts "post_global_route: round $round, [llength $pins] shift-path endpoints under [format %.1f $scan_margin] ps"
-  if {[llength $pins] == 0} { break }
-  foreach pin $pins {
-    insert_delay_cell $pin scan_hold_delay_[incr delays] $delay_master
-  }
+  global_route -start_incremental
+  set added [shift_delay_round $scan_margin $round scan_hold_delay [list insert_delay_cell_at $delay_master]]
+  incr delays $added
+  global_connect
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_scan_delay_$round.rpt
   estimate_parasitics -global_routing
+  if {$added == 0} { break }
 }
 puts "post_global_route: $delays delay cells on shift paths"
-
-global_connect
-detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_scan_delay.rpt
 write_guides $::env(RESULTS_DIR)/route.guide
 
 # ----------------------------------------------------------------------------

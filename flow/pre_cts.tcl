@@ -1,5 +1,5 @@
 # ============================================================================
-# pre_cts.tcl : macros off the clock before the tree is built
+# pre_cts.tcl : macros and clock gates off the clock before the tree is built
 # ============================================================================
 
 # The tree builder would give the fakerams a macro tree of their own, clocked
@@ -38,3 +38,24 @@ foreach entry $::qme_mux_clocks {
   [lindex $entry 0] disconnect
 }
 puts "pre_cts: [llength $::qme_mux_clocks] clock mux inputs taken off the clock net"
+
+# Clock gates are taken off the clock net too, so that the tree builder gives
+# them neither a gated tree below nor a tree of their own above. Each gate
+# then drives its flops directly, as QME_GATE_MASTER, and is hung on the
+# register tree after it is built (flow/post_cts.tcl).
+if {![info exists ::env(QME_GATE_MASTER)] || $::env(QME_GATE_MASTER) eq ""} {
+  error "pre_cts: QME_GATE_MASTER is not set"
+}
+set gate_master [[ord::get_db] findMaster $::env(QME_GATE_MASTER)]
+if {$gate_master eq "NULL"} { error "pre_cts: no master $::env(QME_GATE_MASTER)" }
+set ::qme_gate_clocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} { continue }
+  set iterm [$inst findITerm CLK]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { error "clock gate [$inst getName] has no clock" }
+  lappend ::qme_gate_clocks [list $inst [$net getName]]
+  $iterm disconnect
+  $inst swapMaster $gate_master
+}
+puts "pre_cts: [llength $::qme_gate_clocks] clock gate clock pins taken off the clock net, gates made $::env(QME_GATE_MASTER)"

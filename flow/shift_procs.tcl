@@ -43,3 +43,15 @@ proc scan_hold_pins {margin} {
   }
   return $pins
 }
+
+# One round of delay cells: each shift-path endpoint under the margin gets
+# one, made by the insert command, which is called with the pin and a name
+# of its own. Returns the number of cells made.
+proc shift_delay_round {margin round prefix insert} {
+  set pins [scan_hold_pins $margin]
+  puts "shift delay round $round: [llength $pins] shift-path endpoints under [format %.1f $margin] ps"
+  foreach pin $pins {
+    {*}$insert $pin ${prefix}_[incr ::qme_shift_delays($prefix)]
+  }
+  return [llength $pins]
+}

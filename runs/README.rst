@@ -41,8 +41,9 @@ Records: ``r01-first-synthesis.rst``, ``r02-placed-trial.rst``,
 ``r11-first-full-rtl.rst``, ``r12-clean-build.rst``, ``r13-clean-rebuild.rst``,
 ``r14-release-rebuild.rst``. For r08 and r09 the
 figures are the sign-off command's on the routed database (setup at SS, hold
-worst of SS and FF, cell area without macros). The macros take 9,130 um2 of
-each area. For r10 the figures are the ECO's own, in the functional SDC
+worst of SS and FF, cell area without macros). The outlines of the nine
+macros add 9,328.6 um2 to each area, as sign-off counts them. For r10 the
+figures are the ECO's own, in the functional SDC
 with the extracted SPEF in both corners; sign-off has not judged r10, and
 its router violations are the detailed router's last count.
 For r11 the figures are the flow's own at global route, and the DRC
