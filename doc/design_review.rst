@@ -14,8 +14,9 @@ work started. Each finding is a failing case worked step by step through the
 plan. The plan was corrected where a fix is listed, and the specification
 carries the corrected design. Findings R1 to R15 come from the first review,
 grouped by ordinary operation, limits and mode changes, and budgets. Findings
-R16 to R20 come from a second reading of the corrected plan, and R21 to R24
-from a reading of the signed-off layout of run r12.
+R16 to R20 come from a second reading of the corrected plan, R21 to R24
+from a reading of the signed-off layout of run r12, and R25 to R33 from a
+review of release 1.0 and of the clock tree that replaced its own.
 
 Severity is high when the case loses or misorders cells, hangs the engine or
 misses an exit criterion, medium when it weakens a test or a margin, and low
@@ -184,4 +185,60 @@ R23   Nothing reported the clock insertion delay,     medium  ``flow/clock_repor
 R24   The README picture showed mainly the M5 to M9   low     The picture hides the supply layers and         the picture scripts on r12's GDS
       supply grid, so macros, channels and logic              outlines and names every macro, and a second
       regions could not be told apart.                        picture colours the placement by unit.
+====  ==============================================  ======  ==============================================  ==================================
+
+7 Review of release 1.0
+======================
+
+The cases below were found in the README, the r14 record, the
+specification's clocking and repair-margin sections, the integration notes,
+the layout pictures and the hand-off timing reports of release 1.0. R25 to
+R29 led to a new clock tree (specification, section 9.4). R30 to R33 were
+found when that tree was worked through six cases (macro output paths, BIST
+on the collars, shift hold, clock-gate enables, port registers and the
+lockup latch) with static timing on a trial database after the tree, before
+the first full run. The trials start from r14's placed database and
+estimate the wires from placement.
+
+====  ==============================================  ======  ==============================================  ==================================
+No.   Failing case                                    Sev.    Fix or reason for none                          Covered by
+====  ==============================================  ======  ==============================================  ==================================
+R25   Macro clock pins were late, with a mean         high    Each macro gets a ``BUFx12f`` just outside its  clock trials at the tree stage
+      arrival of 371.1 ps at SS against 321.7 ps at           edge beside its clock pin, hung on a copy of a  (section 9.4); hold at the macro
+      the registers. The worst hold path at FF,               tree buffer chosen by measured arrival so that  inputs at FF in the first full run
+      ``u_node_table/mem_addr[1]`` into a marker-             the macro is clocked 30 ps ahead of the
+      count macro, passed by 3.4 ps after the ECO's           registers' mean at SS. Hold is repaired 14 ps
+      2 ps margin. A parent timing the block flat             past zero in the flow and 8 ps in the ECO.
+      reads hold inside it 4 to 6 ps worse.
+R26   The ``clk`` skew was 90.0 ps at SS. The         high    Clock gates and macros are taken off the tree   clock trials at the tree stage
+      gated branches were balanced as one tree of             builder's sinks and hung on copies of tree      (section 9.4), skew in the first
+      192 gates in clusters of four up to 168 um              buffers by measured arrival. Every clock        full run
+      wide, and fanout buffers drove 6 to 16 leaves           buffer and gate above the leaves is then sized
+      (trial y1, 38 ps apart at one level).                   level by level from the root.
+R27   743 of the tree's 1,474 buffers and inverters   medium  Each gate drives its flops through one leaf     clock trials at the tree stage;
+      stood below the 192 clock gates. The clock              buffer, the tree builder adds no dummy loads,   clock power at the bench workload
+      report also counted the tree builder's dummy            and ``flow/clock_report.tcl`` counts dummy      in the first full run
+      loads, which drive nothing, as tree buffers.            loads and ``CKINV`` cells apart.
+R28   One scan input stayed at +8.5 ps at FF          medium  Each round of the delay cells after global      trial g1: 978 endpoints in the
+      against the 10 ps margin. The second round              routing is legalized and routed before the      first round and one in the second
+      of delay cells saw the first round's new nets           next round reads the paths.                     (r14: 2,785 and none)
+      without wires and found nothing.
+R29   A new tree could cost setup that release 1.0    medium  None in the tree itself. The macros' early      setup at SS in the first full run
+      had (+22.5 ps at SS).                                   clock gains their output paths and costs
+                                                              their input paths (case R25).
+R30   With each gate driving its 12 to 18 flops       high    A ``BUFx8`` leaf buffer below each gate, at     trial h7: worst 45.1 ps at TT and
+      directly, clock slew at the flops reached               the centre of its flops. The sizing step        no pin over 60 ps
+      107 ps at TT, and 1,692 of 9,942 register               leaves every buffer that drives registers at
+      clock pins were over the 60 ps limit (trial             its size.
+      g1). No repair sees it, because the library's
+      limit is 320 ps.
+R31   The shift-path endpoints named lockup latches   low     Any ``DLL*`` cell's data pin counts.            the delay-cell step and ``make
+      as ``DLLx1``, while the chains' latch is a                                                              shift-hold``
+      ``DLLx3``, so its data pin was never counted.
+R32   The tree builder left 46 dummy loads on the     low     ``-dont_use_dummy_load``; the sizing evens      clock trials at the tree stage
+      register tree (trial g1).                               the loads instead.
+R33   The macros were clocked 20 ps ahead of the      low     The taps are searched again after the sizing.   clock trials at the tree stage
+      register mean instead of 30 ps, because the
+      sizing moved the mean after the taps were
+      chosen (trial g1).
 ====  ==============================================  ======  ==============================================  ==================================

@@ -82,19 +82,20 @@ export POST_CTS_TCL           = $(QME_ROOT)/flow/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # The tree builder clocks the ungated registers only: clock gates and macros
-# are hung on it afterwards (flow/post_cts.tcl). Leaves of up to 12 registers
-# within 25 um, with levels kept even and macros avoided, gave the evenest
-# register tree of the trials (clock tree trials in the release 1.1 record).
+# are hung on it afterwards, and its buffers sized for skew
+# (flow/post_cts.tcl). Dummy loads are left out, because the sizing evens the
+# loads instead. Leaves of 12 registers within 25 um gave the same skew in
+# the trials and 43% more buffers (trials h7 and h8 in runs/r15).
 export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L} \
-  -sink_clustering_enable -repair_clock_nets -sink_clustering_size 12 \
-  -sink_clustering_max_diameter 25 -balance_levels -obstruction_aware
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
-# Each clock gate drives its 12 to 18 flops directly, as ICGx3 in LVT; the
+# Each clock gate drives its 12 to 18 flops through one leaf buffer; the
 # gates go behind shared buffers in groups of up to 4 within 20 um.
-export QME_GATE_MASTER     = ICGx3_ASAP7_75t_L
-export QME_GATE_GROUP_SIZE = 4
-export QME_GATE_GROUP_UM   = 20
-export QME_GATE_DRIVER     = BUFx8_ASAP7_75t_L
+export QME_GATE_MASTER      = ICGx2_ASAP7_75t_L
+export QME_GATE_LEAF_BUFFER = BUFx8_ASAP7_75t_L
+export QME_GATE_GROUP_SIZE  = 4
+export QME_GATE_GROUP_UM    = 20
+export QME_GATE_DRIVER      = BUFx8_ASAP7_75t_L
 
 # Macros are clocked 30 ps ahead of the registers' mean at SS: the macros ask
 # 50 ps of hold at their inputs, and their output paths gain the 30 ps.

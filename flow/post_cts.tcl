@@ -84,11 +84,36 @@ proc clock_driver {name master x y} {
   return $buffer
 }
 
+# One leaf buffer below each gate, at the centre of its flops. Driven by the
+# gate itself, 12 to 18 flops over up to 44 um had clock slews up to 107 ps
+# at TT in trial g1, against the 60 ps limit.
+set ::qme_gate_leaf_master [setting QME_GATE_LEAF_BUFFER]
+proc insert_gate_leaf {gate} {
+  set gated [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  set x 0
+  set y 0
+  foreach iterm [$gated getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    lappend sinks $iterm
+    lassign [iterm_center $iterm] px py
+    set x [expr {$x + $px}]
+    set y [expr {$y + $py}]
+  }
+  set leaf [clock_driver gate_leaf_[incr ::qme_gate_leaves] $::qme_gate_leaf_master \
+    [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect [[$leaf findITerm Y] getNet]
+  }
+  [$leaf findITerm A] connect $gated
+}
+set ::qme_gate_leaves 0
+
 # ----------------------------------------------------------------------------
 # Clock gates in groups, each group behind a buffer of its own
 # ----------------------------------------------------------------------------
-# A gate drives its flops directly, so that no tree stands below it. Gates
-# that lie together, up to QME_GATE_GROUP_SIZE within QME_GATE_GROUP_UM, share
+# Below a gate stands its leaf buffer alone. Gates that lie together, up to QME_GATE_GROUP_SIZE within QME_GATE_GROUP_UM, share
 # one buffer at their centre, which the tap search below hangs on the tree.
 set group_size [setting QME_GATE_GROUP_SIZE]
 set group_um [setting QME_GATE_GROUP_UM]
@@ -131,6 +156,7 @@ while {[llength $pending] > 0} {
     foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
       if {[$sink isInputSignal]} { lappend flops "[[$sink getInst] getName]/[[$sink getMTerm] getName]" }
     }
+    insert_gate_leaf $inst
   }
   lappend ::qme_hangs [list $buffer $root $flops 0]
 }
@@ -254,72 +280,57 @@ proc hang_on {buffer net} {
   dict set ::qme_tap_of [$buffer getName] $net
 }
 
-set paths {}
+set ::qme_paths {}
 set ::qme_tap_of {}
 foreach hang $::qme_hangs {
   set buffer [lindex $hang 0]
   lassign [$buffer getLocation] x y
   set chain [ancestors [lindex [nearest_leaf [lindex $hang 1] $x $y] 0]]
-  dict set paths [$buffer getName] $chain
+  dict set ::qme_paths [$buffer getName] $chain
   hang_on $buffer [lindex $chain [expr {min($tap_levels, [llength $chain] - 1)}]]
 }
 
-for {set round 0} {$round < $rounds} {incr round} {
-  estimate_parasitics -placement
-  set target [registers_mean]
-  set worst 0.0
-  set moves {}
-  foreach hang $::qme_hangs {
-    lassign $hang buffer root sinks early
-    set tap [dict get $::qme_tap_of [$buffer getName]]
-    set sum 0.0
-    foreach sink $sinks { set sum [expr {$sum + [pin_arrival $sink]}] }
-    set error [expr {$sum / [llength $sinks] - ($target - $early)}]
-    set worst [expr {max($worst, abs($error))}]
-    set wanted [expr {[net_arrival $tap] - $error}]
-    set best $tap
-    set best_cost [expr {abs($error)}]
-    foreach net [dict get $paths [$buffer getName]] {
-      set cost [expr {abs([net_arrival $net] - $wanted)}]
-      if {$cost < $best_cost} { set best_cost $cost; set best $net }
+proc tap_search {rounds} {
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    set target [registers_mean]
+    set worst 0.0
+    set moves {}
+    foreach hang $::qme_hangs {
+      lassign $hang buffer root sinks early
+      set tap [dict get $::qme_tap_of [$buffer getName]]
+      set sum 0.0
+      foreach sink $sinks { set sum [expr {$sum + [pin_arrival $sink]}] }
+      set error [expr {$sum / [llength $sinks] - ($target - $early)}]
+      set worst [expr {max($worst, abs($error))}]
+      set wanted [expr {[net_arrival $tap] - $error}]
+      set best $tap
+      set best_cost [expr {abs($error)}]
+      foreach net [dict get $::qme_paths [$buffer getName]] {
+        set cost [expr {abs([net_arrival $net] - $wanted)}]
+        if {$cost < $best_cost} { set best_cost $cost; set best $net }
+      }
+      if {$best ne $tap} { lappend moves [list $buffer $best] }
     }
-    if {$best ne $tap} { lappend moves [list $buffer $best] }
-  }
-  puts [format "post_cts: tap round %d, registers' mean %.1f ps, worst error %.1f ps, %d taps to move" $round $target $worst [llength $moves]]
-  if {[llength $moves] == 0 || $round == $rounds - 1} { break }
-  foreach entry $moves { hang_on {*}$entry }
-}
-
-# Copies left without a load are removed.
-set kept 0
-dict for {name clone_nets} $::qme_clones {
-  foreach clone_net $clone_nets {
-    if {[clone_loads $clone_net] == 0} {
-      odb::dbInst_destroy [[$clone_net getFirstOutput] getInst]
-      odb::dbNet_destroy $clone_net
-    } else {
-      incr kept
-    }
+    puts [format "post_cts: tap round %d, registers' mean %.1f ps, worst error %.1f ps, %d taps to move" $round $target $worst [llength $moves]]
+    if {[llength $moves] == 0 || $round == $rounds - 1} { break }
+    foreach entry $moves { hang_on {*}$entry }
   }
 }
-puts "post_cts: $kept tap copies kept"
-foreach hang $::qme_hangs {
-  set buffer [lindex $hang 0]
-  set tap [dict get $::qme_tap_of [$buffer getName]]
-  puts "post_cts: [$buffer getName] on a copy of [$tap getName]'s driver, level [lsearch [dict get $paths [$buffer getName]] $tap] above its leaf, [llength [lindex $hang 2]] sinks"
-}
+tap_search $rounds
 
 # ----------------------------------------------------------------------------
 # Skew by sizing, level by level from the root
 # ----------------------------------------------------------------------------
 # The tree builder leaves uneven loads behind (one fanout buffer drove 16
-# leaves where others drove 6, 38 ps apart in trial y1). Each buffer and
-# clock gate of the clk tree is sized one step at a time by the mean arrival
-# of the registers below it against the mean of all registers: a subtree
-# more than QME_SIZE_PS late takes a stronger cell, one as much early a
-# weaker one. The levels go from the root down, one level a round, so that
-# a level is sized against the levels above it as already sized; each level
-# has QME_SIZE_ROUNDS rounds.
+# leaves where others drove 6, 38 ps apart in trial y1). Every buffer and
+# clock gate of the clk tree above the leaves is sized one step at a time by
+# the mean arrival of the registers below it against the mean of all
+# registers: a subtree more than QME_SIZE_PS late takes a stronger cell, one
+# as much early a weaker one, and no cell steps back. The levels go from the
+# root down, each sized in QME_SIZE_ROUNDS rounds against the levels above it
+# as already sized. Leaf buffers keep their size, because sizing them widened
+# the spread in trials h4 to h6 and would raise their flops' clock slew.
 set size_rounds [setting QME_SIZE_ROUNDS]
 set size_ps [setting QME_SIZE_PS]
 set ladders [list \
@@ -339,7 +350,12 @@ proc walk_sizable {net depth} {
       if {$out eq "NULL" || [$out getNet] eq "NULL"} { continue }
       set below [walk_sizable [$out getNet] [expr {$depth + 1}]]
       if {[llength $below] > 0} {
-        dict lappend ::qme_sizable $depth [list $inst $below]
+        set drives_registers 0
+        foreach load [[$out getNet] getITerms] {
+          if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential] \
+                && ![string match ICG* [[[$load getInst] getMaster] getName]]} { set drives_registers 1 }
+        }
+        dict lappend ::qme_sizable $depth [list $inst $below $drives_registers]
         lappend found {*}$below
       }
     } elseif {[$master isSequential] && ![$master isBlock]} {
@@ -364,6 +380,7 @@ proc mean_of {arrival pins} {
 set ::qme_sizable {}
 set all_registers [walk_sizable [$block findNet clk] 0]
 set levels [lsort -integer [dict keys $::qme_sizable]]
+set stepped {}
 puts "post_cts: [llength $all_registers] registers below [llength $levels] levels of clock cells to size"
 foreach level $levels {
   for {set round 0} {$round < $size_rounds} {incr round} {
@@ -374,16 +391,21 @@ foreach level $levels {
     set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
     set changed 0
     foreach entry [dict get $::qme_sizable $level] {
-      lassign $entry inst registers
+      lassign $entry inst registers drives_registers
+      if {$drives_registers} { continue }
       set error [expr {[mean_of $arrival $registers] - $target}]
       if {abs($error) < $size_ps} { continue }
+      # A cell is never stepped back the way it came, which would oscillate.
+      set step [expr {$error > 0 ? 1 : -1}]
+      if {[dict exists $stepped [$inst getName]] && [dict get $stepped [$inst getName]] != $step} { continue }
       set master [[$inst getMaster] getName]
       foreach ladder $ladders {
         set index [lsearch $ladder $master]
         if {$index < 0} { continue }
-        set next [expr {$error > 0 ? $index + 1 : $index - 1}]
+        set next [expr {$index + $step}]
         if {$next >= 0 && $next < [llength $ladder]} {
           $inst swapMaster [[ord::get_db] findMaster [lindex $ladder $next]]
+          dict set stepped [$inst getName] $step
           incr changed
         }
       }
@@ -396,6 +418,29 @@ foreach level $levels {
 estimate_parasitics -placement
 set values [dict values [register_arrivals $all_registers]]
 puts [format "post_cts: after sizing, spread %.1f ps" [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+
+# Sizing moves the registers' mean, so the taps are searched again.
+tap_search 2
+
+# Copies left without a load are removed.
+set kept 0
+dict for {name clone_nets} $::qme_clones {
+  foreach clone_net $clone_nets {
+    if {[clone_loads $clone_net] == 0} {
+      odb::dbInst_destroy [[$clone_net getFirstOutput] getInst]
+      odb::dbNet_destroy $clone_net
+    } else {
+      incr kept
+    }
+  }
+}
+puts "post_cts: $kept tap copies kept"
+foreach hang $::qme_hangs {
+  set buffer [lindex $hang 0]
+  set tap [dict get $::qme_tap_of [$buffer getName]]
+  puts "post_cts: [$buffer getName] on a copy of [$tap getName]'s driver, level [lsearch [dict get $::qme_paths [$buffer getName]] $tap] above its leaf, [llength [lindex $hang 2]] sinks"
+}
+
 
 # The clock mux input joins the root net ahead of the tree's first buffer.
 foreach entry $::qme_mux_clocks {

@@ -27,7 +27,7 @@ proc shift_path_ends {margin} {
     if {[$pin is_top_level_port]} { continue }
     set port [get_property $pin lib_pin_name]
     set cell [[[$pin instance] cell] name]
-    if {$port in {SI SE} || ([string match DLLx1_* $cell] && $port eq "D")} {
+    if {$port in {SI SE} || ([string match DLL* $cell] && $port eq "D")} {
       set start [get_full_name [[[$path_end path] start_path] pin]]
       lappend shift_ends [list [get_full_name $pin] [sta::time_sta_ui [$path_end slack]] $start]
     }

@@ -114,11 +114,21 @@ for `flow/ir.tcl`), the floorplan and scan targets
 
 ## Release
 
-Release 1.0 is commit be4dc88, tagged `v1.0`. Its figures above are all from
-run r14: `make signoff` of 2c59081 from an empty `build/` (be4dc88 differs
-only in `runs/signoff.csv`), with the sign-off runs made on that build. The
-hand-off views and reports of the table above were built inside that run,
-and the IR reports after its release run.
+Releases are named by commit; no tag is kept. Release 1.0 is commit
+be4dc88, from run r14: `make signoff` of 2c59081 from an empty `build/`
+(be4dc88 differs only in `runs/signoff.csv`), with the sign-off runs made on
+that build. The hand-off views and reports of the table above were built
+inside that run, and the IR reports after its release run. Release 1.0 stays
+buildable from be4dc88.
+
+A release is made in this sequence, as release 1.0's check ran it:
+
+1. A rebuild whose figures move is run as `make signoff
+   SIGNOFF_ARGS=--record` on a clean clone of the candidate commit with an
+   empty `build/`, and the renewed `runs/signoff.csv` is committed.
+2. The release is `make signoff SIGNOFF_ARGS=--release` on a clean clone of
+   a commit whose record matches, again with an empty `build/`. It must end
+   SIGNOFF PASS, with every own script passing.
 
 ## Use
 
