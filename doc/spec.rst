@@ -998,17 +998,34 @@ in scan mode. The clock gates are ICG cells in the hazard filter, the freeze
 unit and the splice unit, one per slot for each group of per-slot data
 registers (queue ID, first held cell, tails, last linked cell).
 
-The tree builder is given the registers alone. After it, each macro clock
-pin gets a buffer of its own, driven from the parent net of the register
-leaf nearest the pin, so the macro is clocked at the leaf's level without
-loading the leaf. Hung on the leaf itself, the context macro's pin and wire
-raised the leaf's clock slew at its registers to 99 ps in run r08, against the 60 ps limit.
+The tree builder is given the 6,782 ungated registers alone, with its own
+clustering and without dummy loads. The clock gates and the macros are
+taken off the clock before it and hung on its tree afterwards.
+
+* Each gate drives its 12 to 18 flops through one ``BUFx8`` leaf buffer at
+  their centre. Driven by the gate itself, those flops saw
+  clock slews up to 107 ps at TT in a trial, against the 60 ps limit.
+* Gates within 20 um share a ``BUFx8`` driver, up to four to a driver.
+* Each macro gets a ``BUFx12f`` just outside its edge beside its clock pin.
+* Each driver hangs on a copy of a tree buffer, placed beside it and fed
+  from the same net, so that the new wire stays off the tree's own nets.
+  The copy is chosen on the path from the driver's nearest leaf to the root
+  by measured arrival: the gates' flops at the registers' mean, the macros
+  30 ps ahead of it.
+* Every tree buffer and gate above the leaves is then sized one step at a
+  time, level by level from the root, towards the registers' mean, and the
+  copies are chosen again.
+
+The macros are clocked early on purpose. They ask 50 ps of hold at every
+input, and their output paths gain the 30 ps, while their input paths had
+over 140 ps of setup to give in the trials. ``flow/post_cts.tcl`` holds
+these steps, and the record of run r15 gives the trials that chose them.
 
 The chip places the block once per pipe and balances its own tree to the
 block's insertion delay at ``clk``. ``flow/clock_report.tcl`` measures it on
 the final database with the extracted wires, one corner per session and
-without derates. The table gives the figures of run r14, from the clock
-edge at the pin through the SDC's ``BUFx4`` driving cell.
+without derates. The table gives the figures of run r14 (release 1.0), from
+the clock edge at the pin through the SDC's ``BUFx4`` driving cell.
 
 =======  ======  ===========================  ===========================  ============  ==============
 Clock    Corner  Registers min/mean/max (ps)  Macros min/mean/max (ps)     Skew (ps)     Port regs skew
@@ -1019,16 +1036,12 @@ tck      SS      229.9 / 247.0 / 258.2                                     28.2 
 tck      FF      136.9 / 147.5 / 154.3                                     17.4          16.7
 =======  ======  ===========================  ===========================  ============  ==============
 
-The ``clk`` tree is 6 to 9 cells deep and holds 1,474 buffers and inverters
-for 9,790 register and 9 macro clock pins, and the ``tck`` tree 66 for 152
-registers. The 192 clock gates clock 12, 16 or 18 flops each, none fewer,
-yet 743 of the ``clk`` buffers stand below them, about four for each gate,
-because the tree builder gives every gated net a small tree of its own. The
-remaining 6,782 flops need only 390 buffers. The clock network takes 7.0%
-of the power at SS and 8.0% at FF with every input toggling at 0.2 of the
-clock rate. Driving each gate's flops directly or through one buffer could
-save about 500 buffers, so the gated nets' tree settings are the place to
-start a later power-recovery job, with the skew of each change checked.
+Release 1.0's tree builder gave the gates a tree of their own and each gate
+a small tree below it, which left 576 buffers and a dummy load or so below
+each gate and a skew of 90.0 ps. On r14's placed database the new tree gave
+37.2 ps of skew at SS with 666 buffers and inverters and no dummy load,
+with the wires estimated from placement (trial h7). The run that builds it
+from an empty ``build/`` gives the figures with extracted wires.
 
 9.5 Power grid and IR drop
 --------------------------
@@ -1218,15 +1231,17 @@ Margin                    Value     Reason
 ========================  ========  ====================================================
 setup, flow               50 ps     r09 went from +48.6 ps at global route (estimated)
                                     to +2.1 ps routed and extracted
-hold, flow                10 ps     r09 went from +9.7 ps after the tree to -2.8 ps
-                                    routed, at one macro input at FF
+hold, flow                14 ps     r14 went from +9.9 ps after the tree to +3.4 ps
+                                    after the ECO, at a macro input at FF, where 6 ps
+                                    must remain (see below)
 slew and capacitance      30%, 20%  r08, repaired to the limits themselves, had 276 pins
                                     over 0.32 ns routed; r09 had 12, all on one constant
                                     net group
 setup, ECO                15 ps     extraction of the flow against sign-off's, on paths
                                     other than the worst
-hold, ECO                 2 ps      threshold-voltage swaps on the short paths, and the
-                                    hold buffers only for what the swaps leave
+hold, ECO                 8 ps      6 ps for a parent's flat timing and 2 ps of room,
+                                    by threshold-voltage swaps on the short paths, with
+                                    hold buffers only for a miss
 hold, shift paths         16 ps     after global routing, estimated: 10 ps for a parent's
                                     flat timing, which read hold inside a block 4 to 6 ps
                                     worse than the block alone, and 6 ps for the loss from
@@ -1234,11 +1249,14 @@ hold, shift paths         16 ps     after global routing, estimated: 10 ps for a
                                     10 ps at FF, the worst at +3.3 ps)
 ========================  ========  ====================================================
 
-Functional hold paths are held 2 ps past zero at both corners. A delay cell
-on a functional path takes setup slack from a path that also runs at 1 GHz,
-and the threshold-voltage swaps that mend most of them give only a few
-picoseconds each, so a wider margin there would cost setup and routing. A
-shift path ends at a scan input, a scan enable or a lockup latch, where a
+Functional hold paths must keep 6 ps past zero at both corners after
+extraction, and the macro inputs 10 ps at FF, because a parent that times the
+block flat reads hold inside it 4 to 6 ps worse than the block alone. The flow
+repairs to 14 ps and the ECO's threshold-voltage swaps aim at 8 ps. The macros
+are clocked 30 ps ahead of the registers (section 9.4) to give their inputs
+that margin.
+
+A shift path ends at a scan input, a scan enable or a lockup latch, where a
 delay cell costs no function and only shift runs, at 100 MHz. Those paths are
 held 10 ps past zero at FF, so that the block keeps hold when a parent times
 it flat or from its Liberty view. The scan item of the requirements names
@@ -1246,10 +1264,12 @@ shift hold at FF in the comparator region as a known risk, which is where
 r12's worst shift paths lie. After global routing, with the router's wires
 estimated, one ``BUFx2`` (RVT) is put in front of each input under 16 ps, for
 up to three rounds, so that the detailed router routes the new nets with all
-others. The ECO counts the shift-path endpoints under 10 ps on the extracted
-database and adds cells there only when a hold miss makes it route again,
-because the incremental detailed route of the routed block stopped with
-DRT-1231 on pins of untouched nets (r13). In run r14 this step put 2,785
-cells in front of shift-path endpoints, adding 203 um2. After extraction one
-scan input stayed under 10 ps, at +8.5 ps, and every other at +10.2 ps or
-more, against 238 under 10 ps in r12.
+others. Each round's cells are legalized and their nets routed before the next
+round reads the paths. In r14 the second round still saw the new nets without
+wires and found nothing. The ECO counts the shift-path endpoints under 10 ps
+on the extracted database and adds cells there only when a hold miss makes it
+route again, because the incremental detailed route of the routed block
+stopped with DRT-1231 on pins of untouched nets (r13). In run r14 this step
+put 2,785 cells in front of shift-path endpoints, adding 203 um2. After
+extraction one scan input stayed under 10 ps, at +8.5 ps, and every other at
++10.2 ps or more, against 238 under 10 ps in r12.
