@@ -88,4 +88,40 @@ Record run
 ==========
 
 ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` started at 17:10 on a
-clean clone of 51f28d1 with ``build/`` empty.
+clean clone of 51f28d1 with ``build/`` empty. The CI run of the same commit
+shared its first 17 minutes (997 s on a clean clone with an empty HOME,
+passed). The table gives the flow's own figures at each stage (SS setup,
+worst hold of SS and FF, estimated or global-routed wires) against r14's.
+
+=======================  ================================================  ==========  ==========================
+Stage                    Figure                                            Time        r14
+=======================  ================================================  ==========  ==========================
+synthesis to placement   placed database bit for bit r14's                 13 min      the same
+clock tree               666 tree buffers, 5,158 + 9 hold buffers, setup   8 min       1,474 (with dummy loads),
+                         +47.65 ps, hold +13.11 ps                                     4,765 + 5 hold buffers
+global route             0 overflow, 181 hold buffers, 19,079 um2 at 54%;  8 min       514 hold buffers,
+                         then 1,442 shift-path delay cells, setup                      19,308 um2; 2,785 cells
+                         +50.40 ps, hold +14.09 ps
+=======================  ================================================  ==========  ==========================
+
+``make clock-stage STAGE=4_cts`` on the run's tree, with the wires
+estimated from placement:
+
+.. code-block:: text
+
+   CLOCK TREE clk SS insertion min/mean/max 293.1/312.1/329.3 ps macros 261.2/280.5/295.9 ps skew 36.2 ps port-register skew 28.8 ps buffers 666 depth 4-7 clock power 5.5%
+   CLOCK TREE clk FF insertion min/mean/max 167.3/181.8/210.0 ps macros 156.6/170.7/180.0 ps skew 42.7 ps port-register skew 39.5 ps buffers 666 depth 4-7 clock power 6.4%
+
+The worst clock slew at a register at TT on the same database was 45.1 ps
+(at a TAP data register), and no pin was over 60 ps.
+
+The shift-path delay cells now take three rounds, each routed before the
+next reads the paths:
+
+.. code-block:: text
+
+   shift delay round 0: 1437 shift-path endpoints under 16.0 ps
+   shift delay round 1: 5 shift-path endpoints under 16.0 ps
+   shift delay round 2: 0 shift-path endpoints under 16.0 ps
+   post_global_route: 1442 delay cells on shift paths
+   post_global_route: 0 shift-path endpoints still under 16.0 ps
