@@ -123,12 +123,20 @@ export CAP_MARGIN             = 20
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
-# Shift paths take delay cells after global routing up to 16 ps past zero at
-# FF: 10 ps kept for a parent's flat timing, and 6 ps for
-# what r12's shift paths lost from the flow's estimate to extraction.
+# Shift paths take delay cells after global routing up to 18 ps past zero at
+# FF: 10 ps kept for a parent's flat timing, and 8 ps for what they lose
+# from the flow's estimate to extraction (r15 lost up to 6.6 ps from 16 ps
+# and left three endpoints under 10 ps, the worst at 9.40 ps).
 export POST_GLOBAL_ROUTE_TCL = $(QME_ROOT)/flow/post_global_route.tcl
-export QME_SCAN_HOLD_MARGIN  = 16
+export QME_SCAN_HOLD_MARGIN  = 18
 export QME_SCAN_DELAY_CELL   = BUFx2_ASAP7_75t_R
+
+# Macro inputs take delay cells up to 24 ps, estimated: 10 ps must remain at
+# FF after extraction, and r15's map macro inputs lost 13 ps from the flow's
+# estimate. A cell goes in only where 40 ps of setup remain before it; the
+# macros' input paths had 72 ps or more in r15.
+export QME_MACRO_HOLD_MARGIN      = 24
+export QME_MACRO_HOLD_SETUP_FLOOR = 40
 
 # ----------------------------------------------------------------------------
 # ECO on the routed database

@@ -1,5 +1,5 @@
 # ============================================================================
-# post_global_route.tcl : delay cells on the shift paths
+# post_global_route.tcl : delay cells on shift paths and macro inputs
 # ============================================================================
 
 source $::env(QME_ROOT)/flow/shift_procs.tcl
@@ -13,6 +13,14 @@ set delay_master [[ord::get_db] findMaster $::env(QME_SCAN_DELAY_CELL)]
 if {$delay_master eq "NULL"} {
   error "post_global_route: no cell $::env(QME_SCAN_DELAY_CELL)"
 }
+
+# Macro inputs take the same cells up to QME_MACRO_HOLD_MARGIN, because
+# their hold rests on the macros' long clock wires, whose estimate differs
+# most from extraction: in r15 two map macros' inputs fell from the flow's
+# 14 ps to 1 ps. A cell goes in only where QME_MACRO_HOLD_SETUP_FLOOR ps of
+# setup remain before it.
+set macro_margin $::env(QME_MACRO_HOLD_MARGIN)
+set macro_setup_floor $::env(QME_MACRO_HOLD_SETUP_FLOOR)
 
 # insert_buffer had not placed r13's 2,785 cells after ten minutes, so the
 # cells are made in the database at their pins, and the detailed placer
@@ -43,7 +51,11 @@ shift_case_values 0
 set delays 0
 for {set round 0} {$round < 3} {incr round} {
   global_route -start_incremental
-  set added [shift_delay_round $scan_margin $round scan_hold_delay [list insert_delay_cell_at $delay_master]]
+  # Both lists are read before any cell goes in, since timing is stale after.
+  set shift_pins [scan_hold_pins $scan_margin]
+  set macro_pins [macro_hold_pins $macro_margin $macro_setup_floor]
+  set added [delay_round shift $shift_pins $round scan_hold_delay [list insert_delay_cell_at $delay_master]]
+  incr added [delay_round macro $macro_pins $round macro_hold_delay [list insert_delay_cell_at $delay_master]]
   incr delays $added
   global_connect
   detailed_placement
@@ -51,7 +63,7 @@ for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -global_routing
   if {$added == 0} { break }
 }
-puts "post_global_route: $delays delay cells on shift paths"
+puts "post_global_route: $delays delay cells on shift paths and macro inputs"
 check_placement -verbose
 write_guides $::env(RESULTS_DIR)/route.guide
 

@@ -44,14 +44,37 @@ proc scan_hold_pins {margin} {
   return $pins
 }
 
-# One round of delay cells: each shift-path endpoint under the margin gets
-# one, made by the insert command, which is called with the pin and a name
-# of its own. Returns the number of cells made.
-proc shift_delay_round {margin round prefix insert} {
-  set pins [scan_hold_pins $margin]
-  puts "shift delay round $round: [llength $pins] shift-path endpoints under [format %.1f $margin] ps"
+# Macro input pins under the hold margin in the view as it stands, whose
+# setup slack stays at or above the floor once a delay cell goes in front.
+proc macro_hold_pins {margin setup_floor} {
+  set inputs {}
+  foreach inst [get_cells -hierarchical *] {
+    if {![[[sta::sta_to_db_inst $inst] getMaster] isBlock]} { continue }
+    foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+      if {[get_property $pin lib_pin_name] ne "clk"} { lappend inputs $pin }
+    }
+  }
+  set pins {}
+  foreach path_end [find_timing_paths -path_delay min -to $inputs -group_path_count 5000 -endpoint_path_count 1 -slack_max $margin] {
+    set pin [$path_end pin]
+    set setup [find_timing_paths -path_delay max -to $pin -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $setup] > 0 && [sta::time_sta_ui [[lindex $setup 0] slack]] < $setup_floor} { continue }
+    lappend pins [get_full_name $pin]
+  }
+  return $pins
+}
+
+# One round of delay cells: each pin gets one, made by the insert command,
+# which is called with the pin and a name of its own. Returns the number of
+# cells made.
+proc delay_round {label pins round prefix insert} {
+  puts "$label delay round $round: [llength $pins] endpoints under the margin"
   foreach pin $pins {
-    {*}$insert $pin ${prefix}_[incr ::qme_shift_delays($prefix)]
+    {*}$insert $pin ${prefix}_[incr ::qme_delay_cells($prefix)]
   }
   return [llength $pins]
+}
+
+proc shift_delay_round {margin round prefix insert} {
+  return [delay_round shift [scan_hold_pins $margin] $round $prefix $insert]
 }
