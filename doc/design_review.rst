@@ -188,7 +188,7 @@ R24   The README picture showed mainly the M5 to M9   low     The picture hides 
 ====  ==============================================  ======  ==============================================  ==================================
 
 7 Review of release 1.0
-======================
+=======================
 
 The cases below were found in the README, the r14 record, the
 specification's clocking and repair-margin sections, the integration notes,

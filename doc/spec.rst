@@ -1024,24 +1024,31 @@ these steps, and the record of run r15 gives the trials that chose them.
 The chip places the block once per pipe and balances its own tree to the
 block's insertion delay at ``clk``. ``flow/clock_report.tcl`` measures it on
 the final database with the extracted wires, one corner per session and
-without derates. The table gives the figures of run r14 (release 1.0), from
-the clock edge at the pin through the SDC's ``BUFx4`` driving cell.
+without derates. The table gives the figures of run r15, from the clock
+edge at the pin through the SDC's ``BUFx4`` driving cell.
 
 =======  ======  ===========================  ===========================  ============  ==============
 Clock    Corner  Registers min/mean/max (ps)  Macros min/mean/max (ps)     Skew (ps)     Port regs skew
 =======  ======  ===========================  ===========================  ============  ==============
-clk      SS      267.8 / 321.7 / 357.7        322.8 / 371.1 / 410.4        90.0          50.9
-clk      FF      156.9 / 186.1 / 212.5        185.8 / 227.0 / 262.8        55.7          38.7
-tck      SS      229.9 / 247.0 / 258.2                                     28.2          26.6
-tck      FF      136.9 / 147.5 / 154.3                                     17.4          16.7
+clk      SS      265.0 / 285.5 / 309.7        222.5 / 251.1 / 289.3        44.7          36.0
+clk      FF      152.6 / 167.8 / 196.1        133.9 / 155.9 / 185.0        43.5          38.2
+tck      SS      227.9 / 243.8 / 256.7                                     28.8          27.4
+tck      FF      135.7 / 145.3 / 153.0                                     17.4          16.6
 =======  ======  ===========================  ===========================  ============  ==============
 
-Release 1.0's tree builder gave the gates a tree of their own and each gate
-a small tree below it, which left 576 buffers and a dummy load or so below
-each gate and a skew of 90.0 ps. On r14's placed database the new tree gave
-37.2 ps of skew at SS with 666 buffers and inverters and no dummy load,
-with the wires estimated from placement (trial h7). The run that builds it
-from an empty ``build/`` gives the figures with extracted wires.
+The ``clk`` tree is 4 to 7 cells deep and holds 666 buffers and no dummy
+load for 9,790 register and 9 macro clock pins, 192 of them below the
+clock gates, one to a gate. Release 1.0's tree builder gave the gates a tree
+of their own and each gate a small tree below it, with 1,038 buffers, 487
+dummy loads and 90.0 ps of skew at SS (run r14). The clock network takes
+5.4% of the power at SS and 6.3% at FF with every input toggling at 0.2 of
+the clock rate, against 7.0% and 8.0% in r14, and 6.38 of 75.29 mW at the
+bench workload in sign-off.
+
+Two macros, map 2 and 3, share a tap copy and came out 17 ps after the
+registers' mean at FF, where the others are ahead of it, so their inputs
+kept 1.0 to 5.4 ps of hold at FF. Their inputs take delay cells after
+global routing (section 10.7).
 
 9.5 Power grid and IR drop
 --------------------------
@@ -1242,11 +1249,14 @@ setup, ECO                15 ps     extraction of the flow against sign-off's, o
 hold, ECO                 8 ps      6 ps for a parent's flat timing and 2 ps of room,
                                     by threshold-voltage swaps on the short paths, with
                                     hold buffers only for a miss
-hold, shift paths         16 ps     after global routing, estimated: 10 ps for a parent's
+hold, shift paths         18 ps     after global routing, estimated: 10 ps for a parent's
                                     flat timing, which read hold inside a block 4 to 6 ps
-                                    worse than the block alone, and 6 ps for the loss from
-                                    estimate to extraction (r12 left 238 scan inputs under
-                                    10 ps at FF, the worst at +3.3 ps)
+                                    worse than the block alone, and 8 ps for the loss from
+                                    estimate to extraction (r15 lost up to 6.6 ps from
+                                    16 ps)
+hold, macro inputs        24 ps     after global routing, estimated, where 40 ps of setup
+                                    remain: 10 ps at FF after extraction, and r15's map
+                                    macro inputs lost 13 ps from the flow's 14 ps
 ========================  ========  ====================================================
 
 Functional hold paths must keep 6 ps past zero at both corners after
@@ -1254,7 +1264,9 @@ extraction, and the macro inputs 10 ps at FF, because a parent that times the
 block flat reads hold inside it 4 to 6 ps worse than the block alone. The flow
 repairs to 14 ps and the ECO's threshold-voltage swaps aim at 8 ps. The macros
 are clocked 30 ps ahead of the registers (section 9.4) to give their inputs
-that margin.
+that margin, and after global routing every macro input under 24 ps at FF,
+estimated, takes a delay cell where its setup allows, because the macros' long
+clock wires make their inputs' estimate the least sure.
 
 A shift path ends at a scan input, a scan enable or a lockup latch, where a
 delay cell costs no function and only shift runs, at 100 MHz. Those paths are
@@ -1262,7 +1274,7 @@ held 10 ps past zero at FF, so that the block keeps hold when a parent times
 it flat or from its Liberty view. The scan item of the requirements names
 shift hold at FF in the comparator region as a known risk, which is where
 r12's worst shift paths lie. After global routing, with the router's wires
-estimated, one ``BUFx2`` (RVT) is put in front of each input under 16 ps, for
+estimated, one ``BUFx2`` (RVT) is put in front of each input under 18 ps, for
 up to three rounds, so that the detailed router routes the new nets with all
 others. Each round's cells are legalized and their nets routed before the next
 round reads the paths. In r14 the second round still saw the new nets without
@@ -1270,6 +1282,8 @@ wires and found nothing. The ECO counts the shift-path endpoints under 10 ps
 on the extracted database and adds cells there only when a hold miss makes it
 route again, because the incremental detailed route of the routed block
 stopped with DRT-1231 on pins of untouched nets (r13). In run r14 this step
-put 2,785 cells in front of shift-path endpoints, adding 203 um2. After
-extraction one scan input stayed under 10 ps, at +8.5 ps, and every other at
-+10.2 ps or more, against 238 under 10 ps in r12.
+put 2,785 cells in front of shift-path endpoints, adding 203 um2, and after
+extraction one scan input stayed under 10 ps, at +8.5 ps, against 238 in r12.
+In run r15, with the new clock tree and the rounds routed, it put 1,442 cells
+at 16 ps, and three scan inputs stayed under 10 ps, at +9.40 to +9.83 ps, so
+the margin is now 18 ps.
