@@ -203,28 +203,29 @@ estimate the wires from placement.
 ====  ==============================================  ======  ==============================================  ==================================
 No.   Failing case                                    Sev.    Fix or reason for none                          Covered by
 ====  ==============================================  ======  ==============================================  ==================================
-R25   Macro clock pins were late, with a mean         high    Each macro gets a ``BUFx12f`` just outside its  clock trials at the tree stage
-      arrival of 371.1 ps at SS against 321.7 ps at           edge beside its clock pin, hung on a copy of a  (section 9.4); hold at the macro
-      the registers. The worst hold path at FF,               tree buffer chosen by measured arrival so that  inputs at FF in the first full run
-      ``u_node_table/mem_addr[1]`` into a marker-             the macro is clocked 30 ps ahead of the
-      count macro, passed by 3.4 ps after the ECO's           registers' mean at SS. Hold is repaired 14 ps
-      2 ps margin. A parent timing the block flat             past zero in the flow and 8 ps in the ECO.
+R25   Macro clock pins were late, with a mean         high    Each macro gets a ``BUFx12f`` just outside its  run r15: macros 34 ps ahead at SS,
+      arrival of 371.1 ps at SS against 321.7 ps at           edge beside its clock pin, hung on a copy of a  but map macros 2 and 3 were 17 ps
+      the registers. The worst hold path at FF,               tree buffer chosen by measured arrival so that  behind at FF, and their inputs
+      ``u_node_table/mem_addr[1]`` into a marker-             the macro is clocked 30 ps ahead of the         kept +1.0 ps (pending
+      count macro, passed by 3.4 ps after the ECO's           registers' mean at SS. Hold is repaired 14 ps   macro-hold-margin); delay cells on
+      2 ps margin. A parent timing the block flat             past zero in the flow and 8 ps in the ECO.      macro inputs in r16
       reads hold inside it 4 to 6 ps worse.
-R26   The ``clk`` skew was 90.0 ps at SS. The         high    Clock gates and macros are taken off the tree   clock trials at the tree stage
-      gated branches were balanced as one tree of             builder's sinks and hung on copies of tree      (section 9.4), skew in the first
-      192 gates in clusters of four up to 168 um              buffers by measured arrival. Every clock        full run
+R26   The ``clk`` skew was 90.0 ps at SS. The         high    Clock gates and macros are taken off the tree   run r15: 44.7 ps at SS, 43.5 ps at
+      gated branches were balanced as one tree of             builder's sinks and hung on copies of tree      FF (clock report); 48.9 ps in
+      192 gates in clusters of four up to 168 um              buffers by measured arrival. Every clock        sign-off's own figure
       wide, and fanout buffers drove 6 to 16 leaves           buffer and gate above the leaves is then sized
       (trial y1, 38 ps apart at one level).                   level by level from the root.
-R27   743 of the tree's 1,474 buffers and inverters   medium  Each gate drives its flops through one leaf     clock trials at the tree stage;
-      stood below the 192 clock gates. The clock              buffer, the tree builder adds no dummy loads,   clock power at the bench workload
-      report also counted the tree builder's dummy            and ``flow/clock_report.tcl`` counts dummy      in the first full run
-      loads, which drive nothing, as tree buffers.            loads and ``CKINV`` cells apart.
-R28   One scan input stayed at +8.5 ps at FF          medium  Each round of the delay cells after global      trial g1: 978 endpoints in the
-      against the 10 ps margin. The second round              routing is legalized and routed before the      first round and one in the second
-      of delay cells saw the first round's new nets           next round reads the paths.                     (r14: 2,785 and none)
-      without wires and found nothing.
-R29   A new tree could cost setup that release 1.0    medium  None in the tree itself. The macros' early      setup at SS in the first full run
-      had (+22.5 ps at SS).                                   clock gains their output paths and costs
+R27   743 of the tree's 1,474 buffers and inverters   medium  Each gate drives its flops through one leaf     run r15: 666 buffers, 192 below
+      stood below the 192 clock gates. The clock              buffer, the tree builder adds no dummy loads,   the gates; clock power 6.38 of
+      report also counted the tree builder's dummy            and ``flow/clock_report.tcl`` counts dummy      75.29 mW at the bench workload
+      loads, which drive nothing, as tree buffers.            loads and ``CKINV`` cells apart.                (r14: 7.39 of 76.36 mW)
+R28   One scan input stayed at +8.5 ps at FF          medium  Each round of the delay cells after global      run r15: 1,437, 5 and 0 endpoints
+      against the 10 ps margin. The second round              routing is legalized and routed before the      in three rounds; three scan inputs
+      of delay cells saw the first round's new nets           next round reads the paths.                     under 10 ps after extraction, at
+      without wires and found nothing.                                                                        +9.40 ps worst (pending
+                                                                                                              shift-hold-margin); 18 ps in r16
+R29   A new tree could cost setup that release 1.0    medium  None in the tree itself. The macros' early      run r15: +26.8 ps at SS in func
+      had (+22.5 ps at SS).                                   clock gains their output paths and costs        and bist
                                                               their input paths (case R25).
 R30   With each gate driving its 12 to 18 flops       high    A ``BUFx8`` leaf buffer below each gate, at     trial h7: worst 45.1 ps at TT and
       directly, clock slew at the flops reached               the centre of its flops. The sizing step        no pin over 60 ps

@@ -998,6 +998,11 @@ in scan mode. The clock gates are ICG cells in the hazard filter, the freeze
 unit and the splice unit, one per slot for each group of per-slot data
 registers (queue ID, first held cell, tails, last linked cell).
 
+The ``clk`` tree must keep the skew over register clock pins within 50 ps
+at SS, hold no more than 1,000 buffers and inverters, and draw less clock
+power than release 1.0's tree, with the clock slew at every register within
+the 60 ps limit of sign-off.
+
 The tree builder is given the 6,782 ungated registers alone, with its own
 clustering and without dummy loads. The clock gates and the macros are
 taken off the clock before it and hung on its tree afterwards.

@@ -16,10 +16,12 @@ contract [doc/interface.rst](doc/interface.rst) and the integration notes
 
 ![Routed qme: macro row along the north edge, logic below it and in the west](doc/qme_routed.png)
 
-Routed layout of run r14 (ECO variant `base_eco`), drawn from its GDS by
+Routed layout of run r15 (ECO variant `base_eco`), drawn from its GDS by
 `flow/gds_picture.py` with the supply layers hidden and every macro named.
 The same database's placement coloured by unit, drawn by
-`flow/placement_picture.py`, is [doc/qme_units.png](doc/qme_units.png).
+`flow/placement_picture.py`, is [doc/qme_units.png](doc/qme_units.png), and
+its `clk` tree by arrival, drawn by the flow's final report, is
+[doc/qme_clock_tree.png](doc/qme_clock_tree.png).
 
 ## Targets and results
 
@@ -33,57 +35,57 @@ paths through a macro, the power and the IR drop are estimates.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Cells (planned size) | about 50,000 in the requirements' estimate; about 66,000 at 32 slots in the specification (section 10.6) | 66,446 synthesized with SLOTS = 32, macros included (95,399 with 64); 74,794 logic cells placed, with scan, tree, repair and the shift-path delay cells | r14, 2c59081; r01, 888f7e8 |
+| Cells (planned size) | about 50,000 in the requirements' estimate; about 66,000 at 32 slots in the specification (section 10.6) | 66,446 synthesized with SLOTS = 32, macros included (95,399 with 64); 71,898 logic cells placed, with scan, tree, repair and the shift-path delay cells | r15, 51f28d1; r01, 888f7e8 |
 | SLOTS | 32 to 64, nearest the size | 32 | r01, 888f7e8 |
-| Setup WNS at SS, func and bist | >= 0 | +22.5 ps (+150.9 ps in shift) | r14, 2c59081 |
-| Hold WNS, every mode, SS and FF | >= 0 | +3.4 ps at FF (func and shift, at a marker-count macro's address), +4.4 ps in bist; +10.3 ps at SS | r14, 2c59081 |
-| Shift-path hold margin at FF | 10 ps (specification, section 10.7) | +8.5 ps at one scan input, every other at +10.2 ps or more (238 under 10 ps in r12) | r14, 2c59081 (`make shift-hold` on its final database) |
-| Router violations | 0 | 0 after iteration 8 | r14, 2c59081 |
-| DRC, LVS | clean | deck PASS (258 rules, 76 of 378 windows), LVS PASS | r14, 2c59081 |
-| Outline | 2:1, 52% start, die at most 36,160 um2 | 268.92 x 134.46 um (36,159 um2), 52.7% at the floorplan, 55.3% routed | r14, 2c59081 |
-| Scan chains | 16, within 1% | 16 of 619 to 620 flops (0.16%), 1 lockup; shift simulation of the final netlist PASS | r14, 2c59081 |
-| BIST through the TAP | all nine macros pass | PASS on the final netlist | r14, 2c59081 |
-| SLVT share | at most 35% | 17.0% of 74,794 logic cells (14.3% of their area); filler, decap, tap and macros left out | r14, 2c59081 |
-| Signal layers | M1 to M7 | no net above M7 | r14, 2c59081 |
-| Static IR drop | at most 2.4% at the workload | 0.98% VDD, 0.87% VSS at the bench workload (76.36 mW, sign-off); 1.33% VDD, 1.15% VSS at the BIST workload (75.56 mW, `flow/ir.tcl`) | r14, 2c59081 |
-| Clock insertion delay | reported for the chip's tree | clk 267.8 to 357.7 ps at SS (mean 321.7), 156.9 to 212.5 ps at FF; skew 90.0 and 55.7 ps | r14, 2c59081 (`flow/clock_report.tcl`) |
-| Redirect latency | at most 5 cycles | 4 cycles, pin to pin | r14, 2c59081 (sign-off bench) |
-| Migration cycles | at most 16 | 16 (worst of 353 migrations) | r14, 2c59081 (sign-off bench) |
-| Events per cycle | 4 | 4.0, all four lanes every cycle for 12,000 cycles | r14, 2c59081 (sign-off bench) |
-| Bench runs on RTL | all pass | 16 of 16 items | r14, 2c59081 |
-| Bench on the netlists | all pass | 24 of 24 items, synthesized and final, from seeds 1 to 3 and all ones | r14, 2c59081 |
-| Coverage | 90% of lines and branches | 99.4% lines, 97.1% branches, no exclusion | r14, 2c59081 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | r14, 2c59081 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` | r14, be4dc88 |
+| Setup WNS at SS, func and bist | >= 0, and +17.5 ps kept from release 1.0 | +26.8 ps (+151.3 ps in shift) | r15, 51f28d1 |
+| Hold WNS, every mode, SS and FF | >= 0 | +1.0 ps at FF in every mode (map macro 2's address), +8.5 ps at SS | r15, 51f28d1 |
+| Hold margins at FF (specification, section 10.7) | functional paths 6 ps, macro inputs 10 ps | **missed**: macro inputs +1.0 ps (map macros 2 and 3), `jtag_tms` into the TAP +5.85 ps; every other functional path +9.4 ps or more | r15, 51f28d1 (hand-off timing reports) |
+| Shift-path hold margin at FF | 10 ps (specification, section 10.7) | **missed**: three scan inputs at +9.40 to +9.83 ps (one in r14, 238 in r12) | r15, 51f28d1 (`make shift-hold` on its final database) |
+| Router violations | 0 | 0 after iteration 7, 39 min | r15, 51f28d1 |
+| DRC, LVS | clean | deck PASS (258 rules, 76 of 378 windows), LVS PASS | r15, 51f28d1 |
+| Outline | 2:1, 52% start, die at most 36,160 um2 | 268.92 x 134.46 um (36,159 um2), 52.7% at the floorplan, 54.4% routed | r15, 51f28d1 |
+| Scan chains | 16, within 1% | 16 of 619 to 620 flops (0.16%), 1 lockup; shift simulation of the final netlist PASS | r15, 51f28d1 |
+| BIST through the TAP | all nine macros pass | PASS on the final netlist | r15, 51f28d1 |
+| SLVT share | at most 35% | 17.4% of 71,898 logic cells (14.5% of their area); filler, decap, tap and macros left out | r15, 51f28d1 |
+| Signal layers | M1 to M7 | no net above M7 | r15, 51f28d1 |
+| Static IR drop | at most 2.4% at the workload | 0.98% VDD, 0.83% VSS at the bench workload (75.29 mW, sign-off); 1.32% VDD, 1.14% VSS at the BIST workload (74.36 mW, `flow/ir.tcl`) | r15, 51f28d1 |
+| Clock insertion delay | reported for the chip's tree | clk 265.0 to 309.7 ps at SS (mean 285.5), 152.6 to 196.1 ps at FF (mean 167.8); macros 251.1 ps at SS on average | r15, 51f28d1 (`flow/clock_report.tcl`) |
+| Clock skew at SS (specification, section 9.4) | at most 50 ps, port registers within sign-off's 50 ps | 44.7 ps (90.0 in r14); port registers 36.0 ps, 18.1 ps in sign-off's check | r15, 51f28d1 (`flow/clock_report.tcl`, sign-off) |
+| Clock tree size and power (specification, section 9.4) | at most 1,000 buffers and inverters, clock power below release 1.0's | 666 and no dummy load (1,038 and 487 in r14); 6.38 of 75.29 mW at the bench workload (7.39 of 76.36 mW in r14), 5.4% at SS in the clock report (7.0%) | r15, 51f28d1 |
+| Redirect latency | at most 5 cycles | 4 cycles, pin to pin | r15, 51f28d1 (sign-off bench) |
+| Migration cycles | at most 16 | 16 (worst of 353 migrations) | r15, 51f28d1 (sign-off bench) |
+| Events per cycle | 4 | 4.0, all four lanes every cycle for 12,000 cycles | r15, 51f28d1 (sign-off bench) |
+| Bench runs on RTL | all pass | 16 of 16 items | r15, 51f28d1 |
+| Bench on the netlists | all pass | 24 of 24 items, synthesized and final, from seeds 1 to 3 and all ones | r15, 51f28d1 |
+| Coverage | 90% of lines and branches | 99.4% lines, 97.1% branches, no exclusion | r15, 51f28d1 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | r15, 51f28d1 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record` (28 passed); release 1.0: SIGNOFF PASS with `--release` | r15, 51f28d1; r14, be4dc88 |
 
 ## Status
 
-**Signed off and released as 1.0 at be4dc88, run r14**
-([runs/r14-release-rebuild.rst](runs/r14-release-rebuild.rst)). `make
-signoff` rebuilt every stage of 2c59081 from an empty `build/`, and every
-own script passed on its final netlist and database. Its sign-off run with
-`--release` and its `--record` run had to be separate, because the command
-refuses the two together, so they were made by hand on that build: the
-record run gave SIGNOFF PASS at 2c59081, and the release run SIGNOFF PASS
-at be4dc88, which adds only the renewed `runs/signoff.csv`. The RTL was
-frozen at commit 337eb9c and has three later changes (ca17956, e7e8481,
-268181b), each with its reason in its commit.
+**Release 1.0 is signed off at be4dc88 (run r14). Release 1.1 is not yet
+made.** Its clock tree was rebuilt (specification, section 9.4) and built
+from an empty `build/` in run r15 on a clean clone of 51f28d1, the record
+run of the release sequence below
+([runs/r15-clock-tree.rst](runs/r15-clock-tree.rst)). It ended SIGNOFF PASS
+with `--record`, every own script passed, and its `runs/signoff.csv` was
+committed as e23be59. The skew at SS fell from 90.0 to 44.7 ps, the `clk`
+tree from 1,038 buffers and 487 dummy loads to 666 buffers, the clock
+power at the bench workload from 7.39 to 6.38 mW, and setup rose to
++26.8 ps. The RTL was frozen at commit 337eb9c and has three later changes
+(ca17956, e7e8481, 268181b), each with its reason in its commit; this work
+changed none of it.
 
-Shift paths take a delay cell after global routing, so scan inputs under
-10 ps of hold at FF fell from 238 in r12 to one, at +8.5 ps, which still
-misses the specification's 10 ps margin by 1.5 ps. Hold at FF passes by
-3.4 ps, at a marker-count macro's address input, against the ECO's 2 ps
-margin for functional paths. Figures through the fakeram macros (their
+Three hold margins of the specification (section 10.7) were missed in r15
+and stand in [signoff/pending](signoff/pending): the inputs of map macros 2
+and 3 kept +1.0 to +5.4 ps at FF against 10 ps, because one tap copy drove
+both macros' clock buffers over a long wire; `jtag_tms` into the TAP state
+kept +5.85 ps against 6 ps; and three scan inputs kept +9.40 to +9.83 ps
+against 10 ps. The flow at f9df34c gives macro inputs delay cells after
+global routing up to 24 ps and shift paths up to 18 ps, and run r16 builds
+it from an empty `build/`. Figures through the fakeram macros (their
 timing, power and IR share) rest on typical-only views and the
 specification's power figures, and are estimates.
-
-Closed in r14: timing in all three modes at SS and FF, the scan shift and
-BIST simulations of the final netlist, IR drop at both workloads, the Vt
-mix, the outline, the hand-off views and reports. Open: the shift-path hold
-margin (one scan input at +8.5 ps against 10 ps), which stands in
-[signoff/pending](signoff/pending) as `shift-hold-margin`. It was entered
-after the release run, so a release run of the current commit would count
-it as open.
 
 The project needs the installed `signoff` command as its sign-off; only its
 verdict SIGNOFF PASS counts as signed off. The project's own scripts cover
@@ -114,14 +116,16 @@ for `flow/ir.tcl`), the floorplan and scan targets
 
 ## Release
 
-Releases are named by commit; no tag is kept. Release 1.0 is commit
-be4dc88, from run r14: `make signoff` of 2c59081 from an empty `build/`
-(be4dc88 differs only in `runs/signoff.csv`), with the sign-off runs made on
-that build. The hand-off views and reports of the table above were built
-inside that run, and the IR reports after its release run. Release 1.0 stays
-buildable from be4dc88.
+Releases are named by commit; no tag is kept.
 
-A release is made in this sequence, as release 1.0's check ran it:
+| Release | Commit | Run | State |
+|---|---|---|---|
+| 1.0 | be4dc88 | r14, `make signoff` of 2c59081 from an empty `build/`, sign-off runs on that build | SIGNOFF PASS with `--release`; stays buildable from be4dc88 |
+| 1.1 | not yet made | r15, record run of 51f28d1 (e23be59 adds its record) | SIGNOFF PASS with `--record`; three hold margins pending |
+
+Release 1.0's hand-off views and reports were built inside r14, and its IR
+reports after its release run. A release is made in this sequence, as
+release 1.0's check ran it:
 
 1. A rebuild whose figures move is run as `make signoff
    SIGNOFF_ARGS=--record` on a clean clone of the candidate commit with an
@@ -139,18 +143,19 @@ The test command, which CI runs through `.ci/run`:
 CI runs the sign-off command's lock, design, bench, mutant and coverage
 checks, the four-state reset simulation, the TAP map check, the flow
 through placement, `signoff run --early` and the floorplan check. The CI run
-of 2c59081 passed in 1,169 s on a clean clone with an empty HOME.
+of 51f28d1 passed in 997 s on a clean clone with an empty HOME.
 
 Other targets:
 
 | Target | Does |
 |---|---|
 | `make` | synthesis, floorplan, scan swap, placement and scan stitch (the placed database) |
-| `make cts`, `make route`, `make final` | later stages, each saving its database; after global routing a delay cell goes in front of every scan input, scan enable and lockup latch under 16 ps of hold at FF (`flow/post_global_route.tcl`) |
+| `make cts`, `make route`, `make final` | later stages, each saving its database; the tree builder clocks the ungated registers, and clock gates and macros are hung on it by measured arrival and the tree sized for skew (`flow/post_cts.tcl`); after global routing a delay cell goes in front of every scan input, scan enable and lockup latch under 18 ps of hold at FF and every macro input under 24 ps (`flow/post_global_route.tcl`) |
 | `make eco` | timing ECO on the routed database as the variant NAME_eco: threshold-voltage swaps for setup and hold in the functional SDC with the shift case values, and hold buffers with incremental routing only for a miss that the swaps leave (`flow/eco_hold.tcl`, `flow/eco_hold_repair.tcl`) |
 | `make handoff` | the views and reports of the table above |
 | `make signoff` | everything above from a clean checkout, the own checks of the final netlist, `signoff run` and the IR reports |
 | `make shift-hold` | shift-path endpoints under 10 ps of hold at FF on the final database, in the shift SDC (`flow/shift_hold_report.tcl`) |
+| `make clock-stage STAGE=4_cts` | clock tree figures of a stage before routing at SS and FF, wires estimated from placement (`flow/clock_report.tcl`) |
 | `make triage STAGE=5_1_grt` | timing of every mode at SS and FF, worst paths by unit |
 | `make ir STAGE=3_place` | static IR drop from the bump feed points |
 | `make picture` | routed layout and placement pictures of the final database |
