@@ -44,22 +44,27 @@ proc scan_hold_pins {margin} {
   return $pins
 }
 
-# Macro input pins under the hold margin in the view as it stands, whose
-# setup slack stays at or above the floor once a delay cell goes in front.
+# Macro input pins under the hold margin in the view as it stands, less
+# those whose setup slack is under the floor, since a delay cell takes setup
+# from them. Both are filtered from one search each, as for the shift paths:
+# a search to the macro pins themselves, or their slack read from the pins,
+# stopped the timer with an assertion.
 proc macro_hold_pins {margin setup_floor} {
   set inputs {}
   foreach inst [get_cells -hierarchical *] {
     if {![[[sta::sta_to_db_inst $inst] getMaster] isBlock]} { continue }
     foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
-      if {[get_property $pin lib_pin_name] ne "clk"} { lappend inputs $pin }
+      if {[get_property $pin lib_pin_name] ne "clk"} { dict set inputs [get_full_name $pin] 1 }
     }
   }
+  set tight {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 1 -slack_max $setup_floor] {
+    dict set tight [get_full_name [$path_end pin]] 1
+  }
   set pins {}
-  foreach path_end [find_timing_paths -path_delay min -to $inputs -group_path_count 5000 -endpoint_path_count 1 -slack_max $margin] {
-    set pin [$path_end pin]
-    set setup [find_timing_paths -path_delay max -to $pin -group_path_count 1 -endpoint_path_count 1]
-    if {[llength $setup] > 0 && [sta::time_sta_ui [[lindex $setup 0] slack]] < $setup_floor} { continue }
-    lappend pins [get_full_name $pin]
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 20000 -endpoint_path_count 1 -slack_max $margin] {
+    set name [get_full_name [$path_end pin]]
+    if {[dict exists $inputs $name] && ![dict exists $tight $name]} { lappend pins $name }
   }
   return $pins
 }
