@@ -28,6 +28,7 @@ r11   cd4aba0 (clean clone)         5_2_route     +48.95      0.00           +10
 r12   fedc60c (clean clone)         ECO swaps     +22.7       0.00           +3.3        0         0         9,808 cells
 r13   ae5090a, 3c00f92 (clean)      ECO route     stopped     in ECO route   +3.3        0         0         not read
 r14   2c59081 (clean), be4dc88      ECO swaps     +22.5       0.00           +3.4        0         0         10,011
+r15   51f28d1 (clean), e23be59      ECO swaps     +26.8       0.00           +1.0        0         0         9,684
 ====  ============================  ============  ==========  =============  ==========  ========  ========  =============
 
 For r05 and r06 the figures are the flow's own after the clock tree and at
@@ -39,7 +40,7 @@ Records: ``r01-first-synthesis.rst``, ``r02-placed-trial.rst``,
 ``r07-frozen-rtl.rst`` (with r06), ``r08-pin-tracks.rst``,
 ``r09-eco-swaps.rst``, ``r10-hold-swaps.rst``,
 ``r11-first-full-rtl.rst``, ``r12-clean-build.rst``, ``r13-clean-rebuild.rst``,
-``r14-release-rebuild.rst``. For r08 and r09 the
+``r14-release-rebuild.rst``, ``r15-clock-tree.rst``. For r08 and r09 the
 figures are the sign-off command's on the routed database (setup at SS, hold
 worst of SS and FF, cell area without macros). The outlines of the nine
 macros add 9,328.6 um2 to each area, as sign-off counts them. For r10 the
@@ -51,5 +52,5 @@ column is the detailed router's count in its stubborn-tiles iteration,
 where the run was stopped. For r12 the figures are the sign-off command's
 on the ECO variant, as for r08 and r09. For r13 the hold figure is the
 ECO's own before its routing stopped, and the DRC column is the main
-route's last count. For r14 the figures are the sign-off command's on the
-ECO variant, with the cell area in um2 without macros.
+route's last count. For r14 and r15 the figures are the sign-off command's
+on the ECO variant, with the cell area in um2 without macros.

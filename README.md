@@ -81,7 +81,7 @@ and stand in [signoff/pending](signoff/pending): the inputs of map macros 2
 and 3 kept +1.0 to +5.4 ps at FF against 10 ps, because one tap copy drove
 both macros' clock buffers over a long wire; `jtag_tms` into the TAP state
 kept +5.85 ps against 6 ps; and three scan inputs kept +9.40 to +9.83 ps
-against 10 ps. The flow at f9df34c gives macro inputs delay cells after
+against 10 ps. The flow at ef8a876 gives macro inputs delay cells after
 global routing up to 24 ps and shift paths up to 18 ps, and run r16 builds
 it from an empty `build/`. Figures through the fakeram macros (their
 timing, power and IR share) rest on typical-only views and the
