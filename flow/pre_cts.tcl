@@ -41,8 +41,8 @@ puts "pre_cts: [llength $::qme_mux_clocks] clock mux inputs taken off the clock 
 
 # Clock gates are taken off the clock net too, so that the tree builder gives
 # them neither a gated tree below nor a tree of their own above. Each gate
-# then drives its flops directly, as QME_GATE_MASTER, and is hung on the
-# register tree after it is built (flow/post_cts.tcl).
+# is made QME_GATE_MASTER here, and gets one leaf buffer below it and its
+# place on the register tree once that is built (flow/post_cts.tcl).
 if {![info exists ::env(QME_GATE_MASTER)] || $::env(QME_GATE_MASTER) eq ""} {
   error "pre_cts: QME_GATE_MASTER is not set"
 }
