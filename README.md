@@ -143,7 +143,7 @@ The test command, which CI runs through `.ci/run`:
 CI runs the sign-off command's lock, design, bench, mutant and coverage
 checks, the four-state reset simulation, the TAP map check, the flow
 through placement, `signoff run --early` and the floorplan check. The CI run
-of 51f28d1 passed in 997 s on a clean clone with an empty HOME.
+of ef8a876 passed in 994 s on a clean clone with an empty HOME.
 
 Other targets:
 
