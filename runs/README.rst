@@ -29,6 +29,7 @@ r12   fedc60c (clean clone)         ECO swaps     +22.7       0.00           +3.
 r13   ae5090a, 3c00f92 (clean)      ECO route     stopped     in ECO route   +3.3        0         0         not read
 r14   2c59081 (clean), be4dc88      ECO swaps     +22.5       0.00           +3.4        0         0         10,011
 r15   51f28d1 (clean), e23be59      ECO swaps     +26.8       0.00           +1.0        0         0         9,684
+r16   ef8a876 (clean), 75a9123      ECO swaps     +19.1       0.00           +4.3        0         0         9,844
 ====  ============================  ============  ==========  =============  ==========  ========  ========  =============
 
 For r05 and r06 the figures are the flow's own after the clock tree and at
@@ -40,7 +41,8 @@ Records: ``r01-first-synthesis.rst``, ``r02-placed-trial.rst``,
 ``r07-frozen-rtl.rst`` (with r06), ``r08-pin-tracks.rst``,
 ``r09-eco-swaps.rst``, ``r10-hold-swaps.rst``,
 ``r11-first-full-rtl.rst``, ``r12-clean-build.rst``, ``r13-clean-rebuild.rst``,
-``r14-release-rebuild.rst``, ``r15-clock-tree.rst``. For r08 and r09 the
+``r14-release-rebuild.rst``, ``r15-clock-tree.rst``,
+``r16-macro-hold.rst``. For r08 and r09 the
 figures are the sign-off command's on the routed database (setup at SS, hold
 worst of SS and FF, cell area without macros). The outlines of the nine
 macros add 9,328.6 um2 to each area, as sign-off counts them. For r10 the
@@ -52,5 +54,5 @@ column is the detailed router's count in its stubborn-tiles iteration,
 where the run was stopped. For r12 the figures are the sign-off command's
 on the ECO variant, as for r08 and r09. For r13 the hold figure is the
 ECO's own before its routing stopped, and the DRC column is the main
-route's last count. For r14 and r15 the figures are the sign-off command's
+route's last count. For r14 to r16 the figures are the sign-off command's
 on the ECO variant, with the cell area in um2 without macros.

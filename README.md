@@ -35,57 +35,56 @@ paths through a macro, the power and the IR drop are estimates.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Cells (planned size) | about 50,000 in the requirements' estimate; about 66,000 at 32 slots in the specification (section 10.6) | 66,446 synthesized with SLOTS = 32, macros included (95,399 with 64); 71,898 logic cells placed, with scan, tree, repair and the shift-path delay cells | r15, 51f28d1; r01, 888f7e8 |
+| Cells (planned size) | about 50,000 in the requirements' estimate; about 66,000 at 32 slots in the specification (section 10.6) | 66,446 synthesized with SLOTS = 32, macros included (95,399 with 64); 74,089 logic cells placed, with scan, tree, repair and the delay cells on shift paths and macro inputs | r16, ef8a876; r01, 888f7e8 |
 | SLOTS | 32 to 64, nearest the size | 32 | r01, 888f7e8 |
-| Setup WNS at SS, func and bist | >= 0, and +17.5 ps kept from release 1.0 | +26.8 ps (+151.3 ps in shift) | r15, 51f28d1 |
-| Hold WNS, every mode, SS and FF | >= 0 | +1.0 ps at FF in every mode (map macro 2's address), +8.5 ps at SS | r15, 51f28d1 |
-| Hold margins at FF (specification, section 10.7) | functional paths 6 ps, macro inputs 10 ps | **missed**: macro inputs +1.0 ps (map macros 2 and 3), `jtag_tms` into the TAP +5.85 ps; every other functional path +9.4 ps or more | r15, 51f28d1 (hand-off timing reports) |
-| Shift-path hold margin at FF | 10 ps (specification, section 10.7) | **missed**: three scan inputs at +9.40 to +9.83 ps (one in r14, 238 in r12) | r15, 51f28d1 (`make shift-hold` on its final database) |
-| Router violations | 0 | 0 after iteration 7, 39 min | r15, 51f28d1 |
-| DRC, LVS | clean | deck PASS (258 rules, 76 of 378 windows), LVS PASS | r15, 51f28d1 |
-| Outline | 2:1, 52% start, die at most 36,160 um2 | 268.92 x 134.46 um (36,159 um2), 52.7% at the floorplan, 54.4% routed | r15, 51f28d1 |
-| Scan chains | 16, within 1% | 16 of 619 to 620 flops (0.16%), 1 lockup; shift simulation of the final netlist PASS | r15, 51f28d1 |
-| BIST through the TAP | all nine macros pass | PASS on the final netlist | r15, 51f28d1 |
-| SLVT share | at most 35% | 17.4% of 71,898 logic cells (14.5% of their area); filler, decap, tap and macros left out | r15, 51f28d1 |
-| Signal layers | M1 to M7 | no net above M7 | r15, 51f28d1 |
-| Static IR drop | at most 2.4% at the workload | 0.98% VDD, 0.83% VSS at the bench workload (75.29 mW, sign-off); 1.32% VDD, 1.14% VSS at the BIST workload (74.36 mW, `flow/ir.tcl`) | r15, 51f28d1 |
-| Clock insertion delay | reported for the chip's tree | clk 265.0 to 309.7 ps at SS (mean 285.5), 152.6 to 196.1 ps at FF (mean 167.8); macros 251.1 ps at SS on average | r15, 51f28d1 (`flow/clock_report.tcl`) |
-| Clock skew at SS (specification, section 9.4) | at most 50 ps, port registers within sign-off's 50 ps | 44.7 ps (90.0 in r14); port registers 36.0 ps, 18.1 ps in sign-off's check | r15, 51f28d1 (`flow/clock_report.tcl`, sign-off) |
-| Clock tree size and power (specification, section 9.4) | at most 1,000 buffers and inverters, clock power below release 1.0's | 666 and no dummy load (1,038 and 487 in r14); 6.38 of 75.29 mW at the bench workload (7.39 of 76.36 mW in r14), 5.4% at SS in the clock report (7.0%) | r15, 51f28d1 |
-| Redirect latency | at most 5 cycles | 4 cycles, pin to pin | r15, 51f28d1 (sign-off bench) |
-| Migration cycles | at most 16 | 16 (worst of 353 migrations) | r15, 51f28d1 (sign-off bench) |
-| Events per cycle | 4 | 4.0, all four lanes every cycle for 12,000 cycles | r15, 51f28d1 (sign-off bench) |
-| Bench runs on RTL | all pass | 16 of 16 items | r15, 51f28d1 |
-| Bench on the netlists | all pass | 24 of 24 items, synthesized and final, from seeds 1 to 3 and all ones | r15, 51f28d1 |
-| Coverage | 90% of lines and branches | 99.4% lines, 97.1% branches, no exclusion | r15, 51f28d1 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | r15, 51f28d1 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record` (28 passed); release 1.0: SIGNOFF PASS with `--release` | r15, 51f28d1; r14, be4dc88 |
+| Setup WNS at SS, func and bist | >= 0, and +17.5 ps kept from release 1.0 | +19.1 ps (+151.2 ps in shift) | r16, ef8a876 |
+| Hold WNS, every mode, SS and FF | >= 0 | +4.3 ps at FF (func and bist, `jtag_tms` into the TAP), +4.7 ps in shift; +7.1 ps at SS | r16, ef8a876 |
+| Hold margins at FF (specification, section 10.7) | functional paths 6 ps, macro inputs 10 ps | **missed**: 12 macro inputs under 10 ps, the worst +4.71 ps (map macro 2), `jtag_tms` into the TAP +4.33 ps; every other functional path +9.66 ps or more | r16, ef8a876 (hand-off timing reports) |
+| Shift-path hold margin at FF | 10 ps (specification, section 10.7) | **missed**: two scan inputs at +9.72 and +9.96 ps (three in r15, one in r14, 238 in r12) | r16, ef8a876 (`make shift-hold` on its final database) |
+| Router violations | 0 | 0 after iteration 8, route stage 37 min | r16, ef8a876 |
+| DRC, LVS | clean | deck PASS (258 rules, 76 of 378 windows), LVS PASS | r16, ef8a876 |
+| Outline | 2:1, 52% start, die at most 36,160 um2 | 268.92 x 134.46 um (36,159 um2), 52.7% at the floorplan, 54.8% routed | r16, ef8a876 |
+| Scan chains | 16, within 1% | 16 of 619 to 620 flops (0.16%), 1 lockup; shift simulation of the final netlist PASS | r16, ef8a876 |
+| BIST through the TAP | all nine macros pass | PASS on the final netlist | r16, ef8a876 |
+| SLVT share | at most 35% | 16.9% of 74,089 logic cells (14.2% of their area); filler, decap, tap and macros left out | r16, ef8a876 |
+| Signal layers | M1 to M7 | no net above M7 | r16, ef8a876 |
+| Static IR drop | at most 2.4% at the workload | 0.98% VDD, 0.83% VSS at the bench workload (75.37 mW, sign-off); 1.32% VDD, 1.14% VSS at the BIST workload (74.46 mW, `flow/ir.tcl`) | r16, ef8a876 |
+| Clock insertion delay | reported for the chip's tree | clk 264.8 to 309.9 ps at SS (mean 285.3), 152.7 to 196.0 ps at FF (mean 167.5); macros 254.0 ps at SS on average | r16, ef8a876 (`flow/clock_report.tcl`) |
+| Clock skew at SS (specification, section 9.4) | at most 50 ps, port registers within sign-off's 50 ps | 45.2 ps (90.0 in r14); port registers 35.9 ps, 17.4 ps in sign-off's check | r16, ef8a876 (`flow/clock_report.tcl`, sign-off) |
+| Clock tree size and power (specification, section 9.4) | at most 1,000 buffers and inverters, clock power below release 1.0's | 666 and no dummy load (1,038 and 487 in r14); 6.39 of 75.37 mW at the bench workload (7.39 of 76.36 mW in r14), 5.4% at SS in the clock report (7.0%) | r16, ef8a876 |
+| Redirect latency | at most 5 cycles | 4 cycles, pin to pin | r16, ef8a876 (sign-off bench) |
+| Migration cycles | at most 16 | 16 (worst of 353 migrations) | r16, ef8a876 (sign-off bench) |
+| Events per cycle | 4 | 4.0, all four lanes every cycle for 12,000 cycles | r16, ef8a876 (sign-off bench) |
+| Bench runs on RTL | all pass | 16 of 16 items | r16, ef8a876 |
+| Bench on the netlists | all pass | 24 of 24 items, synthesized and final, from seeds 1 to 3 and all ones | r16, ef8a876 |
+| Coverage | 90% of lines and branches | 99.4% lines, 97.1% branches, no exclusion | r16, ef8a876 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | r16, ef8a876 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record` (28 passed); release 1.0: SIGNOFF PASS with `--release` | r16, ef8a876; r14, be4dc88 |
 
 ## Status
 
 **Release 1.0 is signed off at be4dc88 (run r14). Release 1.1 is not yet
 made.** Its clock tree was rebuilt (specification, section 9.4) and built
-from an empty `build/` in run r15 on a clean clone of 51f28d1, the record
-run of the release sequence below
-([runs/r15-clock-tree.rst](runs/r15-clock-tree.rst)). It ended SIGNOFF PASS
-with `--record`, every own script passed, and its `runs/signoff.csv` was
-committed as e23be59. The skew at SS fell from 90.0 to 44.7 ps, the `clk`
-tree from 1,038 buffers and 487 dummy loads to 666 buffers, the clock
-power at the bench workload from 7.39 to 6.38 mW, and setup rose to
-+26.8 ps. The RTL was frozen at commit 337eb9c and has three later changes
-(ca17956, e7e8481, 268181b), each with its reason in its commit; this work
-changed none of it.
+from an empty `build/` in run r15 on a clean clone of 51f28d1
+([runs/r15-clock-tree.rst](runs/r15-clock-tree.rst)), and the flow with
+delay cells on macro inputs in run r16 on a clean clone of ef8a876
+([runs/r16-macro-hold.rst](runs/r16-macro-hold.rst)). Both are record runs
+of the release sequence below: each ended SIGNOFF PASS with `--record` and
+every own script passed, and r16's `runs/signoff.csv` is committed as
+75a9123. The skew at SS fell from 90.0 to 45.2 ps, the `clk` tree from
+1,038 buffers and 487 dummy loads to 666 buffers, and the clock power at the
+bench workload from 7.39 to 6.39 mW; setup is +19.1 ps. The RTL was frozen
+at commit 337eb9c and has three later changes (ca17956, e7e8481, 268181b),
+each with its reason in its commit; this work changed none of it.
 
-Three hold margins of the specification (section 10.7) were missed in r15
-and stand in [signoff/pending](signoff/pending): the inputs of map macros 2
-and 3 kept +1.0 to +5.4 ps at FF against 10 ps, because one tap copy drove
-both macros' clock buffers over a long wire; `jtag_tms` into the TAP state
-kept +5.85 ps against 6 ps; and three scan inputs kept +9.40 to +9.83 ps
-against 10 ps. The flow at ef8a876 gives macro inputs delay cells after
-global routing up to 24 ps and shift paths up to 18 ps, and run r16 builds
-it from an empty `build/`. Figures through the fakeram macros (their
-timing, power and IR share) rest on typical-only views and the
-specification's power figures, and are estimates.
+Three hold margins of the specification (section 10.7) are missed in r16
+and stand in [signoff/pending](signoff/pending): 12 macro inputs, mostly of
+map macro 2, kept +4.71 ps or more at FF against 10 ps, because those
+macros are clocked 17 ps after the registers' mean at FF once routed;
+`jtag_tms` into the TAP state kept +4.33 ps against 6 ps; and two scan
+inputs kept +9.72 and +9.96 ps against 10 ps. Figures through the fakeram
+macros (their timing, power and IR share) rest on typical-only views and
+the specification's power figures, and are estimates.
 
 The project needs the installed `signoff` command as its sign-off; only its
 verdict SIGNOFF PASS counts as signed off. The project's own scripts cover
@@ -121,7 +120,7 @@ Releases are named by commit; no tag is kept.
 | Release | Commit | Run | State |
 |---|---|---|---|
 | 1.0 | be4dc88 | r14, `make signoff` of 2c59081 from an empty `build/`, sign-off runs on that build | SIGNOFF PASS with `--release`; stays buildable from be4dc88 |
-| 1.1 | not yet made | r15, record run of 51f28d1 (e23be59 adds its record) | SIGNOFF PASS with `--record`; three hold margins pending |
+| 1.1 | not yet made | r16, record run of ef8a876 (75a9123 adds its record); r15 of 51f28d1 before it | SIGNOFF PASS with `--record`; three hold margins pending |
 
 Release 1.0's hand-off views and reports were built inside r14, and its IR
 reports after its release run. A release is made in this sequence, as
