@@ -206,10 +206,10 @@ No.   Failing case                                    Sev.    Fix or reason for 
 R25   Macro clock pins were late, with a mean         high    Each macro gets a ``BUFx12f`` just outside its  run r15: macros 34 ps ahead at SS,
       arrival of 371.1 ps at SS against 321.7 ps at           edge beside its clock pin, hung on a copy of a  but map macros 2 and 3 were 17 ps
       the registers. The worst hold path at FF,               tree buffer chosen by measured arrival so that  behind at FF, and their inputs
-      ``u_node_table/mem_addr[1]`` into a marker-             the macro is clocked 30 ps ahead of the         kept +1.0 ps (pending
-      count macro, passed by 3.4 ps after the ECO's           registers' mean at SS. Hold is repaired 14 ps   macro-hold-margin); delay cells on
-      2 ps margin. A parent timing the block flat             past zero in the flow and 8 ps in the ECO.      macro inputs in r16
-      reads hold inside it 4 to 6 ps worse.
+      ``u_node_table/mem_addr[1]`` into a marker-             the macro is clocked 30 ps ahead of the         kept +1.0 ps; delay cells on macro
+      count macro, passed by 3.4 ps after the ECO's           registers' mean at SS. Hold is repaired 14 ps   inputs in r16 raised that to
+      2 ps margin. A parent timing the block flat             past zero in the flow and 8 ps in the ECO.      +4.71 ps (pending
+      reads hold inside it 4 to 6 ps worse.                                                                   macro-hold-margin)
 R26   The ``clk`` skew was 90.0 ps at SS. The         high    Clock gates and macros are taken off the tree   run r15: 44.7 ps at SS, 43.5 ps at
       gated branches were balanced as one tree of             builder's sinks and hung on copies of tree      FF (clock report); 48.9 ps in
       192 gates in clusters of four up to 168 um              buffers by measured arrival. Every clock        sign-off's own figure
@@ -220,10 +220,10 @@ R27   743 of the tree's 1,474 buffers and inverters   medium  Each gate drives i
       report also counted the tree builder's dummy            and ``flow/clock_report.tcl`` counts dummy      75.29 mW at the bench workload
       loads, which drive nothing, as tree buffers.            loads and ``CKINV`` cells apart.                (r14: 7.39 of 76.36 mW)
 R28   One scan input stayed at +8.5 ps at FF          medium  Each round of the delay cells after global      run r15: 1,437, 5 and 0 endpoints
-      against the 10 ps margin. The second round              routing is legalized and routed before the      in three rounds; three scan inputs
-      of delay cells saw the first round's new nets           next round reads the paths.                     under 10 ps after extraction, at
-      without wires and found nothing.                                                                        +9.40 ps worst (pending
-                                                                                                              shift-hold-margin); 18 ps in r16
+      against the 10 ps margin. The second round              routing is legalized and routed before the      in three rounds, three scan inputs
+      of delay cells saw the first round's new nets           next round reads the paths.                     under 10 ps after extraction; at
+      without wires and found nothing.                                                                        18 ps r16 left two, +9.72 ps
+                                                                                                              worst (pending shift-hold-margin)
 R29   A new tree could cost setup that release 1.0    medium  None in the tree itself. The macros' early      run r15: +26.8 ps at SS in func
       had (+22.5 ps at SS).                                   clock gains their output paths and costs        and bist
                                                               their input paths (case R25).

@@ -1291,4 +1291,5 @@ put 2,785 cells in front of shift-path endpoints, adding 203 um2, and after
 extraction one scan input stayed under 10 ps, at +8.5 ps, against 238 in r12.
 In run r15, with the new clock tree and the rounds routed, it put 1,442 cells
 at 16 ps, and three scan inputs stayed under 10 ps, at +9.40 to +9.83 ps, so
-the margin is now 18 ps.
+the margin is now 18 ps. In run r16 it put 3,503 cells at 18 ps, and two scan
+inputs stayed under 10 ps, at +9.72 and +9.96 ps.
