@@ -43,7 +43,8 @@ proc insert_eco_delay_cell {cell pin name} {
   insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -buffer_name $name -net_name ${name}_net
 }
 for {set round 0} {$round < 3} {incr round} {
-  if {[shift_delay_round $scan_margin $round eco_scan_hold_delay [list insert_eco_delay_cell $delay_cell]] == 0} { break }
+  set pins [scan_hold_pins $scan_margin]
+  if {[delay_round shift $pins $round eco_scan_hold_delay [list insert_eco_delay_cell $delay_cell]] == 0} { break }
 }
 report_mode "after the scan delay cells, functional"
 report_shift "after the scan delay cells, shift case values"

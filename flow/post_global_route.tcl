@@ -14,11 +14,8 @@ if {$delay_master eq "NULL"} {
   error "post_global_route: no cell $::env(QME_SCAN_DELAY_CELL)"
 }
 
-# Macro inputs take the same cells up to QME_MACRO_HOLD_MARGIN, because
-# their hold rests on the macros' long clock wires, whose estimate differs
-# most from extraction: in r15 two map macros' inputs fell from the flow's
-# 14 ps to 1 ps. A cell goes in only where QME_MACRO_HOLD_SETUP_FLOOR ps of
-# setup remain before it.
+# Macro inputs take the same cells, with their own margin and setup floor
+# (flow/config.mk gives the reasons).
 set macro_margin $::env(QME_MACRO_HOLD_MARGIN)
 set macro_setup_floor $::env(QME_MACRO_HOLD_SETUP_FLOOR)
 

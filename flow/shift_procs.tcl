@@ -79,7 +79,3 @@ proc delay_round {label pins round prefix insert} {
   }
   return [llength $pins]
 }
-
-proc shift_delay_round {margin round prefix insert} {
-  return [delay_round shift [scan_hold_pins $margin] $round $prefix $insert]
-}
