@@ -56,3 +56,6 @@ on the ECO variant, as for r08 and r09. For r13 the hold figure is the
 ECO's own before its routing stopped, and the DRC column is the main
 route's last count. For r14 to r16 the figures are the sign-off command's
 on the ECO variant, with the cell area in um2 without macros.
+
+r15 and r16 ran through every stage to sign-off, and no run was left
+going.

@@ -39,7 +39,7 @@ paths through a macro, the power and the IR drop are estimates.
 | SLOTS | 32 to 64, nearest the size | 32 | r01, 888f7e8 |
 | Setup WNS at SS, func and bist | >= 0, and +17.5 ps kept from release 1.0 | +19.1 ps (+151.2 ps in shift) | r16, ef8a876 |
 | Hold WNS, every mode, SS and FF | >= 0 | +4.3 ps at FF (func and bist, `jtag_tms` into the TAP), +4.7 ps in shift; +7.1 ps at SS | r16, ef8a876 |
-| Hold margins at FF (specification, section 10.7) | functional paths 6 ps, macro inputs 10 ps | **missed**: 12 macro inputs under 10 ps, the worst +4.71 ps (map macro 2), `jtag_tms` into the TAP +4.33 ps; every other functional path +9.66 ps or more | r16, ef8a876 (hand-off timing reports) |
+| Hold margins at FF (specification, section 10.7) | functional paths 6 ps, macro inputs 10 ps | **missed**: 12 macro inputs under 10 ps, the worst +4.71 ps (map macro 2), `jtag_tms` into the TAP state +4.33 and +4.40 ps; the next worst endpoints in the hand-off report are scan inputs at +9.72 ps | r16, ef8a876 (hand-off timing reports) |
 | Shift-path hold margin at FF | 10 ps (specification, section 10.7) | **missed**: two scan inputs at +9.72 and +9.96 ps (three in r15, one in r14, 238 in r12) | r16, ef8a876 (`make shift-hold` on its final database) |
 | Router violations | 0 | 0 after iteration 8, route stage 37 min | r16, ef8a876 |
 | DRC, LVS | clean | deck PASS (258 rules, 76 of 378 windows), LVS PASS | r16, ef8a876 |
@@ -82,7 +82,13 @@ and stand in [signoff/pending](signoff/pending): 12 macro inputs, mostly of
 map macro 2, kept +4.71 ps or more at FF against 10 ps, because those
 macros are clocked 17 ps after the registers' mean at FF once routed;
 `jtag_tms` into the TAP state kept +4.33 ps against 6 ps; and two scan
-inputs kept +9.72 and +9.96 ps against 10 ps. Figures through the fakeram
+inputs kept +9.72 and +9.96 ps against 10 ps.
+
+Closed by r15 and r16: the skew, the clock tree's size and power, setup
+kept above +17.5 ps, timing in all three modes at SS and FF, the scan shift
+and BIST simulations of the final netlist, IR drop at both workloads, the
+Vt mix, the outline and the hand-off views. Open: the three hold margins
+above. No run is going. Figures through the fakeram
 macros (their timing, power and IR share) rest on typical-only views and
 the specification's power figures, and are estimates.
 
