@@ -123,20 +123,21 @@ export CAP_MARGIN             = 20
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
-# Shift paths take delay cells after global routing up to 18 ps past zero at
-# FF: 10 ps kept for a parent's flat timing, and 8 ps for what they lose
-# from the flow's estimate to extraction (r15 lost up to 6.6 ps from 16 ps
-# and left three endpoints under 10 ps, the worst at 9.40 ps).
+# Shift paths take delay cells after global routing up to 22 ps past zero at
+# FF: 10 ps kept for a parent's flat timing, and 12 ps for what they lose
+# from the flow's estimate to extraction (r16 lost up to 8.3 ps from 18 ps
+# and left two endpoints under 10 ps, the worst at 9.72 ps).
 export POST_GLOBAL_ROUTE_TCL = $(QME_ROOT)/flow/post_global_route.tcl
-export QME_SCAN_HOLD_MARGIN  = 18
+export QME_SCAN_HOLD_MARGIN  = 22
 export QME_SCAN_DELAY_CELL   = BUFx2_ASAP7_75t_R
 
-# Macro inputs take delay cells up to 24 ps, estimated: 10 ps must remain at
-# FF after extraction, and r15's map macro inputs lost 13 ps from the flow's
-# estimate. A cell goes in only where 40 ps of setup remain before it; the
-# macros' input paths had 72 ps or more in r15.
-export QME_MACRO_HOLD_MARGIN      = 24
-export QME_MACRO_HOLD_SETUP_FLOOR = 40
+# Macro inputs take delay cells up to 32 ps, estimated: 10 ps must remain at
+# FF after extraction, and r16's map macro inputs lost up to 19 ps from the
+# flow's estimate. A cell goes in only where 50 ps of setup remain before it,
+# so that the input path keeps setup slack after the cell's own delay at SS.
+# The macros' input paths had 72 ps or more in r15.
+export QME_MACRO_HOLD_MARGIN      = 32
+export QME_MACRO_HOLD_SETUP_FLOOR = 50
 
 # ----------------------------------------------------------------------------
 # ECO on the routed database

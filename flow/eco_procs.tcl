@@ -29,12 +29,15 @@ proc worst_hold {} {
 
 # The functional SDC, with its derates, against the built tree. The routed
 # stage's written SDC has none and read 160 ps of setup better than sign-off
-# on r08.
+# on r08. The SDC takes its port budgets from the mean clock arrival at the
+# registers, so the extracted wires are read first, as at sign-off. Read the
+# other way round, r16's ECO saw jtag_tms into the TAP state at 4.71 ps or
+# more where sign-off reads 4.33 ps, and left it unswapped.
 proc read_functional_view {spef} {
   set ::clock_tree_built 1
+  read_extracted $spef
   read_sdc $::env(QME_SDC)
   set_propagated_clock [all_clocks]
-  read_extracted $spef
 }
 
 proc read_extracted {spef} {
