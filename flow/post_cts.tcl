@@ -441,6 +441,33 @@ foreach hang $::qme_hangs {
   puts "post_cts: [$buffer getName] on a copy of [$tap getName]'s driver, level [lsearch [dict get $::qme_paths [$buffer getName]] $tap] above its leaf, [llength [lindex $hang 2]] sinks"
 }
 
+# ----------------------------------------------------------------------------
+# Double spacing on the macro clock nets
+# ----------------------------------------------------------------------------
+# Every macro's clock pin is at its north end, 40 to 120 um of wire from its
+# tap copy. In r16 the copy net of map macros 2 and 3 ran up the channel
+# between them beside its signal wires: 18.3 of its 25.6 fF extracted were
+# coupling, and its wire took 50.7 ps at SS against 31.2 ps estimated, so
+# those macros were clocked 18 ps after the registers' mean at FF instead of
+# 1 ps ahead. The feed and pin nets of every macro buffer are routed at twice
+# the minimum spacing, the usual rule for clock nets.
+set clock_rule [odb::dbTechNonDefaultRule_create $block qme_macro_clock]
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getRoutingLevel] == 0} { continue }
+  set layer_rule [odb::dbTechLayerRule_create $clock_rule $layer]
+  $layer_rule setWidth [$layer getWidth]
+  $layer_rule setSpacing [expr {2 * [$layer getSpacing]}]
+}
+set spaced {}
+foreach entry $::qme_macro_clocks {
+  set pin_net [[[lindex $entry 0] findITerm clk] getNet]
+  set buffer [[$pin_net getFirstOutput] getInst]
+  foreach net [list $pin_net [[$buffer findITerm A] getNet]] {
+    $net setNonDefaultRule $clock_rule
+    dict set spaced [$net getName] 1
+  }
+}
+puts "post_cts: [dict size $spaced] macro clock nets at double spacing"
 
 # The clock mux input joins the root net ahead of the tree's first buffer.
 foreach entry $::qme_mux_clocks {
