@@ -198,7 +198,8 @@ found when that tree was worked through six cases (macro output paths, BIST
 on the collars, shift hold, clock-gate enables, port registers and the
 lockup latch) with static timing on a trial database after the tree, before
 the first full run. The trials start from r14's placed database and
-estimate the wires from placement.
+estimate the wires from placement. R34 and R35 were found in the hand-off
+timing reports and the extracted wires of run r16.
 
 ====  ==============================================  ======  ==============================================  ==================================
 No.   Failing case                                    Sev.    Fix or reason for none                          Covered by
@@ -208,8 +209,8 @@ R25   Macro clock pins were late, with a mean         high    Each macro gets a 
       the registers. The worst hold path at FF,               tree buffer chosen by measured arrival so that  behind at FF, and their inputs
       ``u_node_table/mem_addr[1]`` into a marker-             the macro is clocked 30 ps ahead of the         kept +1.0 ps; delay cells on macro
       count macro, passed by 3.4 ps after the ECO's           registers' mean at SS. Hold is repaired 14 ps   inputs in r16 raised that to
-      2 ps margin. A parent timing the block flat             past zero in the flow and 8 ps in the ECO.      +4.71 ps (pending
-      reads hold inside it 4 to 6 ps worse.                                                                   macro-hold-margin)
+      2 ps margin. A parent timing the block flat             past zero in the flow and 8 ps in the ECO.      +4.71 ps; run r18, with
+      reads hold inside it 4 to 6 ps worse.                                                                   R35: +28.0 ps
 R26   The ``clk`` skew was 90.0 ps at SS. The         high    Clock gates and macros are taken off the tree   run r15: 44.7 ps at SS, 43.5 ps at
       gated branches were balanced as one tree of             builder's sinks and hung on copies of tree      FF (clock report); 48.9 ps in
       192 gates in clusters of four up to 168 um              buffers by measured arrival. Every clock        sign-off's own figure
@@ -223,7 +224,7 @@ R28   One scan input stayed at +8.5 ps at FF          medium  Each round of the 
       against the 10 ps margin. The second round              routing is legalized and routed before the      in three rounds, three scan inputs
       of delay cells saw the first round's new nets           next round reads the paths.                     under 10 ps after extraction; at
       without wires and found nothing.                                                                        18 ps r16 left two, +9.72 ps
-                                                                                                              worst (pending shift-hold-margin)
+                                                                                                              worst; at 22 ps r18 left none
 R29   A new tree could cost setup that release 1.0    medium  None in the tree itself. The macros' early      run r15: +26.8 ps at SS in func
       had (+22.5 ps at SS).                                   clock gains their output paths and costs        and bist
                                                               their input paths (case R25).
@@ -242,4 +243,19 @@ R33   The macros were clocked 20 ps ahead of the      low     The taps are searc
       register mean instead of 30 ps, because the
       sizing moved the mean after the taps were
       chosen (trial g1).
+R34   The ECO read the functional SDC before the      medium  The ECO reads the extracted wires ahead of the  r16's routed database again: tck
+      extracted wires, so its port budgets, which             SDC, as the hand-off timing does.               group +8.03 ps at FF; run r18:
+      follow the registers' mean clock arrival, came                                                          +8.05 ps
+      from wires not yet read. On r16 it saw
+      ``jtag_tms`` into the TAP state at 4.71 ps or
+      more where sign-off read 4.33 ps at FF, and
+      tried no swap there.
+R35   Map macros 2 and 3 shared a tap copy whose net  high    The feed and pin nets of every macro buffer     run r18: map macros 2 and 3 1.2 ps
+      ran 119 um up the channel between them. 18.3            are routed at twice the minimum spacing.        ahead of the mean at FF, macro
+      of its 25.6 fF were coupling to the channel's                                                           inputs +28.0 ps
+      signal wires, which the tree stage's estimate
+      does not see, so the wire took 50.7 ps at SS
+      against 31.2 ps estimated, and the macros were
+      clocked 18 ps after the registers' mean at FF
+      (r16).
 ====  ==============================================  ======  ==============================================  ==================================

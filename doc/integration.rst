@@ -95,11 +95,11 @@ block leaves of that limit. The table gives the block's figures.
 ==============================  ========  ========  ========  ======================
 Workload                        Power     VDD drop  VSS drop  Share of the 2.4%
 ==============================  ========  ========  ========  ======================
-bench, full event rate          75.29 mW  0.98%     0.83%     41% (VDD)
-BIST on all nine macros         74.36 mW  1.32%     1.14%     55% (VDD)
+bench, full event rate          75.41 mW  0.98%     0.83%     41% (VDD)
+BIST on all nine macros         74.56 mW  1.32%     1.14%     55% (VDD)
 ==============================  ========  ========  ========  ======================
 
-The bench figures are the sign-off command's on run r15. The BIST figures
+The bench figures are the sign-off command's on run r18. The BIST figures
 are ``flow/ir.tcl`` on the same database, with the BIST simulation's
 activity and each macro's Liberty power plus its figure from the
 specification.
@@ -112,16 +112,16 @@ the 50 MHz test clock and is asynchronous to ``clk``. The parent's tree must
 balance to the block's insertion delay at ``clk``. The table gives the
 insertion delay from the ``clk`` pin to the register and macro clock pins,
 with the extracted wires and without derates, from
-``flow/clock_report.tcl`` on run r15. The macros are clocked ahead of the
+``flow/clock_report.tcl`` on run r18. The macros are clocked ahead of the
 registers on purpose, to give their inputs hold margin.
 
 =======  ======  ===========================  ===========================  ========
 Clock    Corner  Registers min/mean/max (ps)  Macros min/mean/max (ps)     Skew
 =======  ======  ===========================  ===========================  ========
-clk      SS      265.0 / 285.5 / 309.7        222.5 / 251.1 / 289.3        44.7 ps
-clk      FF      152.6 / 167.8 / 196.1        133.9 / 155.9 / 185.0        43.5 ps
-tck      SS      227.9 / 243.8 / 256.7                                     28.8 ps
-tck      FF      135.7 / 145.3 / 153.0                                     17.4 ps
+clk      SS      263.8 / 285.3 / 304.9        224.6 / 245.9 / 265.9        41.1 ps
+clk      FF      153.1 / 167.6 / 197.0        136.1 / 151.9 / 165.7        44.0 ps
+tck      SS      228.1 / 244.4 / 257.2                                     29.1 ps
+tck      FF      135.5 / 145.6 / 152.4                                     16.8 ps
 =======  ======  ===========================  ===========================  ========
 
 The figures start at the clock edge on the pin as the functional SDC drives
@@ -135,24 +135,24 @@ written without a driving cell and carry the insertion delay in their arcs.
 Each corner has a late view (``qme_slow.lib``, ``qme_fast.lib``) and an
 early view (``qme_slow_early.lib``, ``qme_fast_early.lib``). They are read
 with ``read_liberty -max`` and ``read_liberty -min``, because the timing
-model writes one clock-to-output delay and the early one is 52 to 86 ps
-shorter at SS and 28 to 46 ps at FF over the 458 output arcs of run r15.
+model writes one clock-to-output delay and the early one is 52 to 85 ps
+shorter at SS and 28 to 45 ps at FF over the 458 output arcs of run r18.
 The views include the block's clock insertion delay and its 5% derates
 (10% on the macros), so the parent must time them with
 propagated clocks and must not derate the block's arcs again. With ideal
 clocks at the parent, the clock-to-output arcs lose the insertion delay. The
 table compares a few arcs of the SS views with the block's own timing in
-``flow/views_timing.tcl`` on run r15, in ps.
+``flow/views_timing.tcl`` on run r18, in ps.
 
 ================  ================================  =======  =======
 Port              Arc                               Block    View
 ================  ================================  =======  =======
-``ev_valid[0]``   setup to ``clk`` rise, rise       121.43   121.43
-``ev_valid[0]``   hold to ``clk`` rise, rise        101.36   101.36
-``jtag_tdi``      hold to ``jtag_tck`` rise, rise   110.81   110.81
-``lnk_valid[0]``  late from ``clk`` at 4 fF, rise   472.15   472.15
+``ev_valid[0]``   setup to ``clk`` rise, rise       118.61   118.61
+``ev_valid[0]``   hold to ``clk`` rise, rise        102.32   102.32
+``jtag_tdi``      hold to ``jtag_tck`` rise, rise   111.41   111.41
+``lnk_valid[0]``  late from ``clk`` at 4 fF, rise   472.10   472.10
 ``lnk_valid[0]``  early from ``clk`` at 4 fF, rise  398.98   398.98
-``jtag_tdo``      late from ``jtag_tck`` fall       424.24   424.24
+``jtag_tdo``      late from ``jtag_tck`` fall       421.62   421.62
 ================  ================================  =======  =======
 
 ``scripts/views_check.py`` compares 44 arcs at each corner and fails on a

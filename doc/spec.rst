@@ -1020,6 +1020,10 @@ taken off the clock before it and hung on its tree afterwards.
 * Every tree buffer and gate above the leaves is then sized one step at a
   time, level by level from the root, towards the registers' mean, and the
   copies are chosen again.
+* The feed and pin nets of every macro buffer are routed at twice the
+  minimum spacing, because the macros' clock pins lie at their north ends,
+  40 to 120 um from the logic, and those wires run beside the channels'
+  signal wires.
 
 The macros are clocked early on purpose. They ask 50 ps of hold at every
 input, and their output paths gain the 30 ps, while their input paths had
@@ -1029,16 +1033,16 @@ these steps, and the record of run r15 gives the trials that chose them.
 The chip places the block once per pipe and balances its own tree to the
 block's insertion delay at ``clk``. ``flow/clock_report.tcl`` measures it on
 the final database with the extracted wires, one corner per session and
-without derates. The table gives the figures of run r15, from the clock
+without derates. The table gives the figures of run r18, from the clock
 edge at the pin through the SDC's ``BUFx4`` driving cell.
 
 =======  ======  ===========================  ===========================  ============  ==============
 Clock    Corner  Registers min/mean/max (ps)  Macros min/mean/max (ps)     Skew (ps)     Port regs skew
 =======  ======  ===========================  ===========================  ============  ==============
-clk      SS      265.0 / 285.5 / 309.7        222.5 / 251.1 / 289.3        44.7          36.0
-clk      FF      152.6 / 167.8 / 196.1        133.9 / 155.9 / 185.0        43.5          38.2
-tck      SS      227.9 / 243.8 / 256.7                                     28.8          27.4
-tck      FF      135.7 / 145.3 / 153.0                                     17.4          16.6
+clk      SS      263.8 / 285.3 / 304.9        224.6 / 245.9 / 265.9        41.1          34.6
+clk      FF      153.1 / 167.6 / 197.0        136.1 / 151.9 / 165.7        44.0          41.0
+tck      SS      228.1 / 244.4 / 257.2                                     29.1          27.6
+tck      FF      135.5 / 145.6 / 152.4                                     16.8          16.1
 =======  ======  ===========================  ===========================  ============  ==============
 
 The ``clk`` tree is 4 to 7 cells deep and holds 666 buffers and no dummy
@@ -1046,14 +1050,17 @@ load for 9,790 register and 9 macro clock pins, 192 of them below the
 clock gates, one to a gate. Release 1.0's tree builder gave the gates a tree
 of their own and each gate a small tree below it, with 1,038 buffers, 487
 dummy loads and 90.0 ps of skew at SS (run r14). The clock network takes
-5.4% of the power at SS and 6.3% at FF with every input toggling at 0.2 of
-the clock rate, against 7.0% and 8.0% in r14, and 6.38 of 75.29 mW at the
+5.3% of the power at SS and 6.1% at FF with every input toggling at 0.2 of
+the clock rate, against 7.0% and 8.0% in r14, and 6.37 of 75.41 mW at the
 bench workload in sign-off.
 
-Two macros, map 2 and 3, share a tap copy and came out 17 ps after the
-registers' mean at FF, where the others are ahead of it, so their inputs
-kept 1.0 to 5.4 ps of hold at FF. Their inputs take delay cells after
-global routing (section 10.7).
+Every macro is clocked ahead of the registers' mean at both corners, by
+18 to 59 ps at SS and 1 to 31 ps at FF. Map macros 2 and 3 are the latest,
+because they share one tap copy whose net runs 119 um up the channel between
+them. At the minimum spacing that net took 18.3 fF of coupling from the
+channel's signal wires, which the tree stage's estimate does not see, and
+those macros came out 18 ps after the registers' mean at FF (run r16). At
+double spacing they are 1.2 ps ahead of it (run r18).
 
 9.5 Power grid and IR drop
 --------------------------
@@ -1235,8 +1242,10 @@ The flow repairs timing and electrical limits against estimated wires, and
 the routed design is judged with extracted ones. The repair therefore aims
 past each limit by the change seen between the two in earlier runs. The ECO
 on the routed database times with the functional SDC and the extracted wires
-in both corners, as sign-off does, and needs only a small margin. The table
-gives the margins and the runs that set them.
+in both corners, as sign-off does, and needs only a small margin. It reads
+the wires ahead of the SDC, because the SDC sets the port budgets from the
+registers' mean clock arrival. The table gives the margins and the runs
+that set them.
 
 ========================  ========  ====================================================
 Margin                    Value     Reason
@@ -1254,24 +1263,27 @@ setup, ECO                15 ps     extraction of the flow against sign-off's, o
 hold, ECO                 8 ps      6 ps for a parent's flat timing and 2 ps of room,
                                     by threshold-voltage swaps on the short paths, with
                                     hold buffers only for a miss
-hold, shift paths         18 ps     after global routing, estimated: 10 ps for a parent's
+hold, shift paths         22 ps     after global routing, estimated: 10 ps for a parent's
                                     flat timing, which read hold inside a block 4 to 6 ps
-                                    worse than the block alone, and 8 ps for the loss from
-                                    estimate to extraction (r15 lost up to 6.6 ps from
-                                    16 ps)
-hold, macro inputs        24 ps     after global routing, estimated, where 40 ps of setup
-                                    remain: 10 ps at FF after extraction, and r15's map
-                                    macro inputs lost 13 ps from the flow's 14 ps
+                                    worse than the block alone, and 12 ps for the loss from
+                                    estimate to extraction (r16 lost up to 8.3 ps from
+                                    18 ps)
+hold, macro inputs        32 ps     after global routing, estimated, where 50 ps of setup
+                                    remain: 10 ps at FF after extraction, and r16's map
+                                    macro inputs lost up to 19 ps from the estimate
 ========================  ========  ====================================================
 
 Functional hold paths must keep 6 ps past zero at both corners after
 extraction, and the macro inputs 10 ps at FF, because a parent that times the
 block flat reads hold inside it 4 to 6 ps worse than the block alone. The flow
 repairs to 14 ps and the ECO's threshold-voltage swaps aim at 8 ps. The macros
-are clocked 30 ps ahead of the registers (section 9.4) to give their inputs
-that margin, and after global routing every macro input under 24 ps at FF,
-estimated, takes a delay cell where its setup allows, because the macros' long
-clock wires make their inputs' estimate the least sure.
+are clocked 30 ps ahead of the registers at SS (section 9.4) to give their
+inputs that margin, and after global routing every macro input under 32 ps at
+FF, estimated, takes a delay cell where its setup allows, because the macros'
+long clock wires make their inputs' estimate the least sure. In run r18 the
+functional paths kept +8.05 ps at FF and +16.2 ps at SS, and the macro inputs
++28.0 ps at FF. With the macros' clock nets at double spacing the macro
+margin is wider than their inputs need.
 
 A shift path ends at a scan input, a scan enable or a lockup latch, where a
 delay cell costs no function and only shift runs, at 100 MHz. Those paths are
@@ -1279,7 +1291,7 @@ held 10 ps past zero at FF, so that the block keeps hold when a parent times
 it flat or from its Liberty view. The scan item of the requirements names
 shift hold at FF in the comparator region as a known risk, which is where
 r12's worst shift paths lie. After global routing, with the router's wires
-estimated, one ``BUFx2`` (RVT) is put in front of each input under 18 ps, for
+estimated, one ``BUFx2`` (RVT) is put in front of each input under 22 ps, for
 up to three rounds, so that the detailed router routes the new nets with all
 others. Each round's cells are legalized and their nets routed before the next
 round reads the paths. In r14 the second round still saw the new nets without
@@ -1291,5 +1303,7 @@ put 2,785 cells in front of shift-path endpoints, adding 203 um2, and after
 extraction one scan input stayed under 10 ps, at +8.5 ps, against 238 in r12.
 In run r15, with the new clock tree and the rounds routed, it put 1,442 cells
 at 16 ps, and three scan inputs stayed under 10 ps, at +9.40 to +9.83 ps, so
-the margin is now 18 ps. In run r16 it put 3,503 cells at 18 ps, and two scan
-inputs stayed under 10 ps, at +9.72 and +9.96 ps.
+the margin became 18 ps. In run r16 it put 3,503 cells at 18 ps, and two scan
+inputs stayed under 10 ps, at +9.72 and +9.96 ps, so the margin is now 22 ps.
+In run r18 it put 5,981 cells at 22 ps, and no shift-path endpoint was under
+10 ps after extraction.

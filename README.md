@@ -16,7 +16,7 @@ contract [doc/interface.rst](doc/interface.rst) and the integration notes
 
 ![Routed qme: macro row along the north edge, logic below it and in the west](doc/qme_routed.png)
 
-Routed layout of run r15 (ECO variant `base_eco`), drawn from its GDS by
+Routed layout of run r18 (ECO variant `base_eco`), drawn from its GDS by
 `flow/gds_picture.py` with the supply layers hidden and every macro named.
 The same database's placement coloured by unit, drawn by
 `flow/placement_picture.py`, is [doc/qme_units.png](doc/qme_units.png), and
@@ -35,62 +35,59 @@ paths through a macro, the power and the IR drop are estimates.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Cells (planned size) | about 50,000 in the requirements' estimate; about 66,000 at 32 slots in the specification (section 10.6) | 66,446 synthesized with SLOTS = 32, macros included (95,399 with 64); 74,089 logic cells placed, with scan, tree, repair and the delay cells on shift paths and macro inputs | r16, ef8a876; r01, 888f7e8 |
+| Cells (planned size) | about 50,000 in the requirements' estimate; about 66,000 at 32 slots in the specification (section 10.6) | 66,446 synthesized with SLOTS = 32, macros included (95,399 with 64); 76,795 logic cells placed, with scan, tree, repair and the delay cells on shift paths and macro inputs | r18, f8b47dc; r01, 888f7e8 |
 | SLOTS | 32 to 64, nearest the size | 32 | r01, 888f7e8 |
-| Setup WNS at SS, func and bist | >= 0, and +17.5 ps kept from release 1.0 | +19.1 ps (+151.2 ps in shift) | r16, ef8a876 |
-| Hold WNS, every mode, SS and FF | >= 0 | +4.3 ps at FF (func and bist, `jtag_tms` into the TAP), +4.7 ps in shift; +7.1 ps at SS | r16, ef8a876 |
-| Hold margins at FF (specification, section 10.7) | functional paths 6 ps, macro inputs 10 ps | **missed**: 12 macro inputs under 10 ps, the worst +4.71 ps (map macro 2), `jtag_tms` into the TAP state +4.33 and +4.40 ps; the next worst endpoints in the hand-off report are scan inputs at +9.72 ps | r16, ef8a876 (hand-off timing reports) |
-| Shift-path hold margin at FF | 10 ps (specification, section 10.7) | **missed**: two scan inputs at +9.72 and +9.96 ps (three in r15, one in r14, 238 in r12) | r16, ef8a876 (`make shift-hold` on its final database) |
-| Router violations | 0 | 0 after iteration 8, route stage 37 min | r16, ef8a876 |
-| DRC, LVS | clean | deck PASS (258 rules, 76 of 378 windows), LVS PASS | r16, ef8a876 |
-| Outline | 2:1, 52% start, die at most 36,160 um2 | 268.92 x 134.46 um (36,159 um2), 52.7% at the floorplan, 54.8% routed | r16, ef8a876 |
-| Scan chains | 16, within 1% | 16 of 619 to 620 flops (0.16%), 1 lockup; shift simulation of the final netlist PASS | r16, ef8a876 |
-| BIST through the TAP | all nine macros pass | PASS on the final netlist | r16, ef8a876 |
-| SLVT share | at most 35% | 16.9% of 74,089 logic cells (14.2% of their area); filler, decap, tap and macros left out | r16, ef8a876 |
-| Signal layers | M1 to M7 | no net above M7 | r16, ef8a876 |
-| Static IR drop | at most 2.4% at the workload | 0.98% VDD, 0.83% VSS at the bench workload (75.37 mW, sign-off); 1.32% VDD, 1.14% VSS at the BIST workload (74.46 mW, `flow/ir.tcl`) | r16, ef8a876 |
-| Clock insertion delay | reported for the chip's tree | clk 264.8 to 309.9 ps at SS (mean 285.3), 152.7 to 196.0 ps at FF (mean 167.5); macros 254.0 ps at SS on average | r16, ef8a876 (`flow/clock_report.tcl`) |
-| Clock skew at SS (specification, section 9.4) | at most 50 ps, port registers within sign-off's 50 ps | 45.2 ps (90.0 in r14); port registers 35.9 ps, 17.4 ps in sign-off's check | r16, ef8a876 (`flow/clock_report.tcl`, sign-off) |
-| Clock tree size and power (specification, section 9.4) | at most 1,000 buffers and inverters, clock power below release 1.0's | 666 and no dummy load (1,038 and 487 in r14); 6.39 of 75.37 mW at the bench workload (7.39 of 76.36 mW in r14), 5.4% at SS in the clock report (7.0%) | r16, ef8a876 |
-| Redirect latency | at most 5 cycles | 4 cycles, pin to pin | r16, ef8a876 (sign-off bench) |
-| Migration cycles | at most 16 | 16 (worst of 353 migrations) | r16, ef8a876 (sign-off bench) |
-| Events per cycle | 4 | 4.0, all four lanes every cycle for 12,000 cycles | r16, ef8a876 (sign-off bench) |
-| Bench runs on RTL | all pass | 16 of 16 items | r16, ef8a876 |
-| Bench on the netlists | all pass | 24 of 24 items, synthesized and final, from seeds 1 to 3 and all ones | r16, ef8a876 |
-| Coverage | 90% of lines and branches | 99.4% lines, 97.1% branches, no exclusion | r16, ef8a876 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | r16, ef8a876 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record` (28 passed); release 1.0: SIGNOFF PASS with `--release` | r16, ef8a876; r14, be4dc88 |
+| Setup WNS at SS, func and bist | >= 0, and +17.5 ps kept from release 1.0 | +21.3 ps (+159.8 ps in shift) | r18, f8b47dc |
+| Hold WNS, every mode, SS and FF | >= 0 | +8.0 ps at FF (func and bist, `jtag_tms` into the TAP state), +12.4 ps in shift; +16.2 ps at SS | r18, f8b47dc |
+| Hold margins at FF (specification, section 10.7) | functional paths 6 ps, macro inputs 10 ps | functional paths +8.05 ps; macro inputs +28.0 ps, the worst at map macro 2 (own query of hold paths ending at macro inputs on the final database) | r18, f8b47dc (hand-off timing reports) |
+| Shift-path hold margin at FF | 10 ps (specification, section 10.7) | no shift-path endpoint under 10 ps (two in r16, three in r15, one in r14, 238 in r12) | r18, f8b47dc (`make shift-hold` on its final database) |
+| Router violations | 0 | 0 after iteration 7, route stage 1 h 5 min on 7 threads | r18, f8b47dc |
+| DRC, LVS | clean | deck PASS (258 rules, 76 of 378 windows), LVS PASS | r18, f8b47dc |
+| Outline | 2:1, 52% start, die at most 36,160 um2 | 268.92 x 134.46 um (36,159 um2), 52.7% at the floorplan, 55.4% routed | r18, f8b47dc |
+| Scan chains | 16, within 1% | 16 of 619 to 620 flops (0.16%), 1 lockup; shift simulation of the final netlist PASS | r18, f8b47dc |
+| BIST through the TAP | all nine macros pass | PASS on the final netlist | r18, f8b47dc |
+| SLVT share | at most 35% | 16.3% of 76,795 logic cells (14.0% of their area); filler, decap, tap and macros left out | r18, f8b47dc |
+| Signal layers | M1 to M7 | no net above M7 | r18, f8b47dc |
+| Static IR drop | at most 2.4% at the workload | 0.98% VDD, 0.83% VSS at the bench workload (75.41 mW, sign-off); 1.32% VDD, 1.14% VSS at the BIST workload (74.56 mW, `flow/ir.tcl`) | r18, f8b47dc |
+| Clock insertion delay | reported for the chip's tree | clk 263.8 to 304.9 ps at SS (mean 285.3), 153.1 to 197.0 ps at FF (mean 167.6); macros 245.9 ps at SS on average, every one ahead of the registers' mean at both corners | r18, f8b47dc (`flow/clock_report.tcl`) |
+| Clock skew at SS (specification, section 9.4) | at most 50 ps, port registers within sign-off's 50 ps | 41.1 ps (90.0 in r14); port registers 34.6 ps, 16.3 ps in sign-off's check | r18, f8b47dc (`flow/clock_report.tcl`, sign-off) |
+| Clock tree size and power (specification, section 9.4) | at most 1,000 buffers and inverters, clock power below release 1.0's | 666 and no dummy load (1,038 and 487 in r14); 6.37 of 75.41 mW at the bench workload (7.39 of 76.36 mW in r14), 5.3% at SS in the clock report (7.0%) | r18, f8b47dc |
+| Redirect latency | at most 5 cycles | 4 cycles, pin to pin | r18, f8b47dc (sign-off bench) |
+| Migration cycles | at most 16 | 16 (worst of 353 migrations) | r18, f8b47dc (sign-off bench) |
+| Events per cycle | 4 | 4.0, all four lanes every cycle for 12,000 cycles | r18, f8b47dc (sign-off bench) |
+| Bench runs on RTL | all pass | 16 of 16 items | r18, f8b47dc |
+| Bench on the netlists | all pass | 24 of 24 items, synthesized and final, from seeds 1 to 3 and all ones | r18, f8b47dc |
+| Coverage | 90% of lines and branches | 99.4% lines, 97.1% branches, no exclusion | r18, f8b47dc |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | r18, f8b47dc |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record` (28 passed); release 1.0: SIGNOFF PASS with `--release` | r18, f8b47dc; r14, be4dc88 |
 
 ## Status
 
-**Release 1.0 is signed off at be4dc88 (run r14). Release 1.1 is not yet
-made.** Its clock tree was rebuilt (specification, section 9.4) and built
-from an empty `build/` in run r15 on a clean clone of 51f28d1
-([runs/r15-clock-tree.rst](runs/r15-clock-tree.rst)), and the flow with
-delay cells on macro inputs in run r16 on a clean clone of ef8a876
-([runs/r16-macro-hold.rst](runs/r16-macro-hold.rst)). Both are record runs
-of the release sequence below: each ended SIGNOFF PASS with `--record` and
-every own script passed, and r16's `runs/signoff.csv` is committed as
-75a9123. The skew at SS fell from 90.0 to 45.2 ps, the `clk` tree from
-1,038 buffers and 487 dummy loads to 666 buffers, and the clock power at the
-bench workload from 7.39 to 6.39 mW; setup is +19.1 ps. The RTL was frozen
-at commit 337eb9c and has three later changes (ca17956, e7e8481, 268181b),
-each with its reason in its commit; this work changed none of it.
+**Release 1.0 is signed off at be4dc88 (run r14). Release 1.1 is the
+commit d0cdb94, whose record is run r18; its release run is r19.** Release
+1.1 rebuilds the clock tree (specification, section 9.4) and widens the
+hold repair (section 10.7), with the RTL unchanged. Run r18
+([runs/r18-macro-clock-spacing.rst](runs/r18-macro-clock-spacing.rst)), the
+record run of f8b47dc on a clean clone with an empty `build/`, ended
+SIGNOFF PASS with `--record`, every own script passed, and its
+`runs/signoff.csv` is committed as d0cdb94. Against release 1.0 the skew
+at SS fell from 90.0 to 41.1 ps, the `clk` tree from 1,038 buffers and 487
+dummy loads to 666 buffers, the clock power at the bench workload from 7.39
+to 6.37 mW, and hold at FF rose from +3.4 to +8.0 ps with setup at
++21.3 ps. The RTL was frozen at commit 337eb9c and has three later changes
+(ca17956, e7e8481, 268181b), each with its reason in its commit; this
+release changed none of it.
 
-Three hold margins of the specification (section 10.7) are missed in r16
-and stand in [signoff/pending](signoff/pending): 12 macro inputs, mostly of
-map macro 2, kept +4.71 ps or more at FF against 10 ps, because those
-macros are clocked 17 ps after the registers' mean at FF once routed;
-`jtag_tms` into the TAP state kept +4.33 ps against 6 ps; and two scan
-inputs kept +9.72 and +9.96 ps against 10 ps.
-
-Closed by r15 and r16: the skew, the clock tree's size and power, setup
-kept above +17.5 ps, timing in all three modes at SS and FF, the scan shift
-and BIST simulations of the final netlist, IR drop at both workloads, the
-Vt mix, the outline and the hand-off views. Open: the three hold margins
-above. No run is going. Figures through the fakeram
-macros (their timing, power and IR share) rest on typical-only views and
-the specification's power figures, and are estimates.
+Every target above and every margin of section 10.7 is met in r18, and
+`signoff/pending` is empty. The macro clock nets at double spacing put
+map macros 2 and 3 ahead of the registers at FF, where r16 had them 18 ps
+behind; the ECO now reads the extracted wires before the SDC, which lifted
+`jtag_tms` into the TAP state from +4.33 to +8.05 ps; and the shift-path
+margin of 22 ps left no scan input under 10 ps. The cell area rose from
+r16's 9,844 to 10,040 um2, mostly with 5,981 delay cells on shift paths.
+Figures through the fakeram macros (their timing, power and IR share) rest
+on typical-only views and the specification's power figures, and are
+estimates.
 
 The project needs the installed `signoff` command as its sign-off; only its
 verdict SIGNOFF PASS counts as signed off. The project's own scripts cover
@@ -126,11 +123,16 @@ Releases are named by commit; no tag is kept.
 | Release | Commit | Run | State |
 |---|---|---|---|
 | 1.0 | be4dc88 | r14, `make signoff` of 2c59081 from an empty `build/`, sign-off runs on that build | SIGNOFF PASS with `--release`; stays buildable from be4dc88 |
-| 1.1 | not yet made | r16, record run of ef8a876 (75a9123 adds its record); r15 of 51f28d1 before it | SIGNOFF PASS with `--record`; three hold margins pending |
+| 1.1 | d0cdb94 | r18, record run of f8b47dc (d0cdb94 adds its record); r19, release run of d0cdb94 | r18 SIGNOFF PASS with `--record`; r19 running |
 
 Release 1.0's hand-off views and reports were built inside r14, and its IR
-reports after its release run. A release is made in this sequence, as
-release 1.0's check ran it:
+reports after its release run. Both runs of release 1.1 use `NUM_CORES=7`,
+so that the release repeats its record with the same thread count. The
+release commit d0cdb94 still lists r16's three missed hold margins in
+`signoff/pending`; r18 met them, and the rows were removed in the commit
+that followed with r18's figures.
+
+A release is made in this sequence, as release 1.0's check ran it:
 
 1. A rebuild whose figures move is run as `make signoff
    SIGNOFF_ARGS=--record` on a clean clone of the candidate commit with an
@@ -148,14 +150,14 @@ The test command, which CI runs through `.ci/run`:
 CI runs the sign-off command's lock, design, bench, mutant and coverage
 checks, the four-state reset simulation, the TAP map check, the flow
 through placement, `signoff run --early` and the floorplan check. The CI run
-of ef8a876 passed in 994 s on a clean clone with an empty HOME.
+of f8b47dc passed in 1,026 s on a clean clone with an empty HOME.
 
 Other targets:
 
 | Target | Does |
 |---|---|
 | `make` | synthesis, floorplan, scan swap, placement and scan stitch (the placed database) |
-| `make cts`, `make route`, `make final` | later stages, each saving its database; the tree builder clocks the ungated registers, and clock gates and macros are hung on it by measured arrival and the tree sized for skew (`flow/post_cts.tcl`); after global routing a delay cell goes in front of every scan input, scan enable and lockup latch under 18 ps of hold at FF and every macro input under 24 ps (`flow/post_global_route.tcl`) |
+| `make cts`, `make route`, `make final` | later stages, each saving its database; the tree builder clocks the ungated registers, and clock gates and macros are hung on it by measured arrival and the tree sized for skew, and the macros' clock nets are routed at double spacing (`flow/post_cts.tcl`); after global routing a delay cell goes in front of every scan input, scan enable and lockup latch under 22 ps of hold at FF and every macro input under 32 ps (`flow/post_global_route.tcl`) |
 | `make eco` | timing ECO on the routed database as the variant NAME_eco: threshold-voltage swaps for setup and hold in the functional SDC with the shift case values, and hold buffers with incremental routing only for a miss that the swaps leave (`flow/eco_hold.tcl`, `flow/eco_hold_repair.tcl`) |
 | `make handoff` | the views and reports of the table above |
 | `make signoff` | everything above from a clean checkout, the own checks of the final netlist, `signoff run` and the IR reports |
