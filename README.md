@@ -84,7 +84,8 @@ map macros 2 and 3 ahead of the registers at FF, where r16 had them 18 ps
 behind; the ECO now reads the extracted wires before the SDC, which lifted
 `jtag_tms` into the TAP state from +4.33 to +8.05 ps; and the shift-path
 margin of 22 ps left no scan input under 10 ps. The cell area rose from
-r16's 9,844 to 10,040 um2, mostly with 5,981 delay cells on shift paths.
+r16's 9,844 to 10,040 um2, mostly for the 2,478 delay cells that the
+wider shift-path margin added (5,981 in all).
 Figures through the fakeram macros (their timing, power and IR share) rest
 on typical-only views and the specification's power figures, and are
 estimates.
