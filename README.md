@@ -59,18 +59,22 @@ paths through a macro, the power and the IR drop are estimates.
 | Bench on the netlists | all pass | 24 of 24 items, synthesized and final, from seeds 1 to 3 and all ones | r18, f8b47dc |
 | Coverage | 90% of lines and branches | 99.4% lines, 97.1% branches, no exclusion | r18, f8b47dc |
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | r18, f8b47dc |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record` (28 passed); release 1.0: SIGNOFF PASS with `--release` | r18, f8b47dc; r14, be4dc88 |
+| Sign-off | SIGNOFF PASS | release 1.1: SIGNOFF PASS with `--release` (29 passed), after SIGNOFF PASS with `--record` (28 passed); release 1.0: SIGNOFF PASS with `--release` | r19, d0cdb94; r18, f8b47dc; r14, be4dc88 |
 
 ## Status
 
-**Release 1.0 is signed off at be4dc88 (run r14). Release 1.1 is the
-commit d0cdb94, whose record is run r18; its release run is r19.** Release
+**Release 1.1 is signed off at d0cdb94: its release run r19 ended SIGNOFF
+PASS with `--release` and matched the record of run r18. Release 1.0 stays
+signed off at be4dc88 (run r14).** Release
 1.1 rebuilds the clock tree (specification, section 9.4) and widens the
 hold repair (section 10.7), with the RTL unchanged. Run r18
 ([runs/r18-macro-clock-spacing.rst](runs/r18-macro-clock-spacing.rst)), the
 record run of f8b47dc on a clean clone with an empty `build/`, ended
 SIGNOFF PASS with `--record`, every own script passed, and its
-`runs/signoff.csv` is committed as d0cdb94. Against release 1.0 the skew
+`runs/signoff.csv` is committed as d0cdb94. Run r19
+([runs/r19-release-1.1.rst](runs/r19-release-1.1.rst)), `make signoff
+SIGNOFF_ARGS=--release` on a clean clone of d0cdb94, repeated every
+recorded figure, and every own script passed again. Against release 1.0 the skew
 at SS fell from 90.0 to 41.1 ps, the `clk` tree from 1,038 buffers and 487
 dummy loads to 666 buffers, the clock power at the bench workload from 7.39
 to 6.37 mW, and hold at FF rose from +3.4 to +8.0 ps with setup at
@@ -78,7 +82,7 @@ to 6.37 mW, and hold at FF rose from +3.4 to +8.0 ps with setup at
 (ca17956, e7e8481, 268181b), each with its reason in its commit; this
 release changed none of it.
 
-Every target above and every margin of section 10.7 is met in r18, and
+Every target above and every margin of section 10.7 is met in r18 and r19, and
 `signoff/pending` is empty. The macro clock nets at double spacing put
 map macros 2 and 3 ahead of the registers at FF, where r16 had them 18 ps
 behind; the ECO now reads the extracted wires before the SDC, which lifted
@@ -124,14 +128,14 @@ Releases are named by commit; no tag is kept.
 | Release | Commit | Run | State |
 |---|---|---|---|
 | 1.0 | be4dc88 | r14, `make signoff` of 2c59081 from an empty `build/`, sign-off runs on that build | SIGNOFF PASS with `--release`; stays buildable from be4dc88 |
-| 1.1 | d0cdb94 | r18, record run of f8b47dc (d0cdb94 adds its record); r19, release run of d0cdb94 | r18 SIGNOFF PASS with `--record`; r19 running |
+| 1.1 | d0cdb94 | r18, record run of f8b47dc (d0cdb94 adds its record); r19, release run of d0cdb94 from an empty `build/` | SIGNOFF PASS with `--release` (29 passed, record matched) |
 
 Release 1.0's hand-off views and reports were built inside r14, and its IR
 reports after its release run. Both runs of release 1.1 use `NUM_CORES=7`,
 so that the release repeats its record with the same thread count. The
 release commit d0cdb94 still lists r16's three missed hold margins in
-`signoff/pending`; r18 met them, and the rows were removed in the commit
-that followed with r18's figures.
+`signoff/pending`; r18 met them, and the rows were removed in ff7f574,
+which followed with r18's figures.
 
 A release is made in this sequence, as release 1.0's check ran it:
 
