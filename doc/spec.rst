@@ -1022,8 +1022,8 @@ taken off the clock before it and hung on its tree afterwards.
   copies are chosen again.
 * The feed and pin nets of every macro buffer are routed at twice the
   minimum spacing, because the macros' clock pins lie at their north ends,
-  40 to 120 um from the logic, and those wires run beside the channels'
-  signal wires.
+  up to about 145 um of wire from their tap copies in r16, and those wires
+  run beside the channels' signal wires.
 
 The macros are clocked early on purpose. They ask 50 ps of hold at every
 input, and their output paths gain the 30 ps, while their input paths had
