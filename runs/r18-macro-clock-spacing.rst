@@ -131,9 +131,11 @@ Before and after
 
 Figures are the sign-off command's unless the row names
 ``flow/clock_report.tcl`` (extracted wires, no derates) or another script.
-The macro-input row is an own query on the final database at FF (hold
-paths under 30 ps that end at a macro input), which reads r16's database
-as +4.71 ps with 12 inputs under 10 ps, as r16's hand-off report does.
+The macro-input row is a one-off query on the final database at FF (hold
+paths under 30 ps that end at a macro input), not kept in the repository,
+which reads r16's database as +4.71 ps with 12 inputs under 10 ps, as
+r16's hand-off report does. In r18's hand-off report every ``clk``
+endpoint at FF, macro inputs included, keeps +12.39 ps or more.
 
 =========================================  ==========================  ==========================  ==========================
 Figure                                     r14 (release 1.0)           r16                         r18

@@ -39,7 +39,7 @@ paths through a macro, the power and the IR drop are estimates.
 | SLOTS | 32 to 64, nearest the size | 32 | r01, 888f7e8 |
 | Setup WNS at SS, func and bist | >= 0, and +17.5 ps kept from release 1.0 | +21.3 ps (+159.8 ps in shift) | r18, f8b47dc |
 | Hold WNS, every mode, SS and FF | >= 0 | +8.0 ps at FF (func and bist, `jtag_tms` into the TAP state), +12.4 ps in shift; +16.2 ps at SS | r18, f8b47dc |
-| Hold margins at FF (specification, section 10.7) | functional paths 6 ps, macro inputs 10 ps | functional paths +8.05 ps; macro inputs +28.0 ps, the worst at map macro 2 (own query of hold paths ending at macro inputs on the final database) | r18, f8b47dc (hand-off timing reports) |
+| Hold margins at FF (specification, section 10.7) | functional paths 6 ps, macro inputs 10 ps | functional paths +8.05 ps (tck group, TAP state); every `clk` endpoint, macro inputs included, +12.39 ps or more; macro inputs +28.0 ps at worst (map macro 2) by a one-off query of the final database that is not kept in the repository | r18, f8b47dc (hand-off timing reports) |
 | Shift-path hold margin at FF | 10 ps (specification, section 10.7) | no shift-path endpoint under 10 ps (two in r16, three in r15, one in r14, 238 in r12) | r18, f8b47dc (`make shift-hold` on its final database) |
 | Router violations | 0 | 0 after iteration 7, route stage 1 h 5 min on 7 threads | r18, f8b47dc |
 | DRC, LVS | clean | deck PASS (258 rules, 76 of 378 windows), LVS PASS | r18, f8b47dc |
