@@ -155,7 +155,8 @@ The test command, which CI runs through `.ci/run`:
 CI runs the sign-off command's lock, design, bench, mutant and coverage
 checks, the four-state reset simulation, the TAP map check, the flow
 through placement, `signoff run --early` and the floorplan check. The CI run
-of f8b47dc passed in 1,026 s on a clean clone with an empty HOME.
+of f8b47dc passed in 1,026 s and that of 4109273 in 910 s, each on a clean
+clone with an empty HOME.
 
 Other targets:
 
