@@ -445,8 +445,8 @@ foreach hang $::qme_hangs {
 # Double spacing on the macro clock nets
 # ----------------------------------------------------------------------------
 # Every macro's clock pin is at its north end, up to about 145 um of wire
-# from its tap copy in r16. In r16 the copy net of map macros 2 and 3 ran up the channel
-# between them beside its signal wires: 18.3 of its 25.6 fF extracted were
+# from its tap copy. In r16 the copy net of map macros 2 and 3 ran up the
+# channel between them beside its signal wires: 18.3 of its 25.6 fF were
 # coupling, and its wire took 50.7 ps at SS against 31.2 ps estimated, so
 # those macros were clocked 18 ps after the registers' mean at FF instead of
 # 1 ps ahead. The feed and pin nets of every macro buffer are routed at twice
