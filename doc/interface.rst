@@ -168,14 +168,17 @@ leave in the order in which the engine raised them. The fields are given
 in the table. ``rdr_notice_*`` fields other than ``valid`` are 0 in a cycle
 without a notice.
 
-======  =======  ========================  =============================  =================
-Kind    Name     pointer                   node                           queue
-======  =======  ========================  =============================  =================
-0       FREEZE   M(s)                      old node A                     Q
-1       HANDOFF  hold tail, or 0xFFFF      new node B                     Q
-2       RESUME   first held cell, or 0xFFFF  new node B                   Q
-3       PURGE    ``marker_base``           0                              0
-======  =======  ========================  =============================  =================
+======  =======  ===========================  ===========  =====
+Kind    Name     pointer                      node         queue
+======  =======  ===========================  ===========  =====
+0       FREEZE   M(s)                         old node A   Q
+1       HANDOFF  hold tail, or 0xFFFF         new node B   Q
+2       RESUME   first held cell, or 0xFFFF   new node B   Q
+3       PURGE    ``marker_base``              0            0
+======  =======  ===========================  ===========  =====
+
+PURGE carries ``marker_base`` as it stands when PURGE is sent, so a
+SET_MARKER_BASE executed before the PURGE is included.
 
 4.2 Migration sequence
 ----------------------
@@ -259,7 +262,8 @@ one slot is open. The length of a single stall is not limited. The journal
 holds 1,024 records, which covers this total at two redirected enqueues a
 cycle with 64 records to spare for the pipeline. If the journal still fills,
 the redirected cell that does not fit is lost, the sticky journal overflow
-flag is set and an ERROR packet is sent.
+flag is set and an ERROR packet is sent. Lost cells that find an overflow
+ERROR packet still waiting send no other.
 
 6 Configuration stream
 ======================
@@ -270,7 +274,8 @@ flag is set and an ERROR packet is sent.
 Commands arrive on ``cfg_in_*`` and responses leave on ``cfg_out_*``. A
 command is one beat with ``cfg_in_last`` = 1. Beats of a longer command are
 accepted and dropped up to the beat with ``last``, and a BAD_COMMAND packet is
-sent. A beat holds the opcode in bits 63:56, a tag in bits 55:48 that the
+sent. A one-beat command with an opcode not in 6.2 is answered with
+BAD_COMMAND carrying that opcode. A beat holds the opcode in bits 63:56, a tag in bits 55:48 that the
 response returns, and operands in bits 47:0. Operand bits not named are
 ignored. Every packet from the engine has ``cfg_out_last`` = 1 on its final
 beat; only the journal ERROR packet has two beats.
@@ -330,6 +335,10 @@ Type      Packet            Payload bits 47:0
 0xE0      ERROR             [47:44] memory, [43:40] error kind, [15:0] row or address
 0xEF      BAD_COMMAND       [55:48] the opcode received
 ========  ================  ===================================================================
+
+In SLOT_DATA, [47] open is 1 exactly while [46:40] is not free. SLOT_DATA of
+a free slot carries zero node and queue, and errors of its context row are
+not reported.
 
 A DONE packet carries the MIGRATE command's tag. Its engine cycles field is
 the number of sequencer cycles that the engine spent on the migration (open
@@ -425,7 +434,7 @@ last results (9.4).
 
 While BIST runs, ``cfg_in_ready`` and ``map_req_ready`` are 0, every ENQUEUE
 gets a verdict of no redirect, and each lane event sets the BIST lane flag.
-BIST is refused while a slot is open. After BIST, the map and node tables are
+BIST is refused while a slot is open or the engine is busy (9.3). After BIST, the map and node tables are
 initialised, the control plane must write the map again, and PURGE is not
 sent.
 
@@ -535,15 +544,18 @@ Bits     Field   Reset  Function
 
 A run starts in the ``clk`` domain two to three ``clk`` cycles after the
 Update-DR that sets run, provided that the core reset has ended, no
-migration slot is open and initialisation is done. Otherwise the request is
-refused, which MBIST_STATUS reports. Run must return to 0 before the next
+migration slot is open, initialisation is done, no command is executing, and
+no DONE, NODE_DRAINED or node update of a finished migration is waiting.
+Otherwise the request is refused, which MBIST_STATUS reports. Run must return to 0 before the next
 start. A run bit that is already 1 when a core reset ends does not start
 BIST. Every macro is tested in each run, since the sequencer drives all
 collars with one command. The mask only selects which results are reported,
 and a macro outside the mask reads as passed with row 0.
 
 A run is stopped by writing run = 0, by Test-Logic-Reset, by ``jtag_trst_n``
-or by a core reset. A stopped run leaves done at 0. Every run that has
+or by a core reset. A stopped run leaves done at 0. A fall of run that
+reaches the ``clk`` domain in the hand-back, the last two cycles of the table
+in 9.5, no longer stops the run, which then ends with done 1. Every run that has
 started, stopped or not, makes the engine initialise the map and node tables
 (section 8.2).
 
@@ -561,7 +573,7 @@ partial result. The bits are given in the table.
 Bits         Field     Function
 ===========  ========  ========================================================================
 0            done      1: the last request has ended, by a completed run or a refusal
-1            refused   1: the last request was refused (slot open or initialisation not done)
+1            refused   1: the last request was refused (a condition of 9.3 not met)
 2+9i         fail      1: macro i returned a wrong word, i = 0 to 8
 10+9i:3+9i   row       first failing row of macro i in test order, 0 when it passed
 ===========  ========  ========================================================================

@@ -374,7 +374,9 @@ before the FREEZE of a new migration of the same queue, and the notices of
 one queue leave in the order in which they were raised. Notices of
 different queues can leave out of raise order. A trigger takes the notice of
 its own verdict word directly only when no notice is granted or pending, so
-it never overtakes an older one. Among triggers of one cycle the order is the
+it never overtakes an older one. A trigger that cannot take it is granted
+from the second cycle after the trigger, so the notice port is idle for the
+cycle between. Among triggers of one cycle the order is the
 FREEZE of an open, then a HANDOFF from lane 2, then one from lane 3. The
 granted notice updates the slot's redirect state in the freeze stage, ahead
 of the lane verdicts of its word.
@@ -403,8 +405,11 @@ address, and are read in pairs, so a read and a write never meet in one
 cycle. A one-row staging register holds the unpaired row and is bypassed to
 the output buffer when the macros and the read pipeline are empty. Read rows
 feed an output buffer of 16 records, then a queue of 4 link writes and the
-two port registers. The journal thus takes two records in and gives two out
-every cycle.
+two port registers. Rows are read in pairs only in cycles without a pair
+write, so while a row arrives in every cycle the journal gives out about one
+row a cycle. That is two records a cycle when the rows are full. A backlog of
+one-record rows, with one new record in every cycle, gives about 1.1 link
+writes a cycle and so shrinks by about 0.1 record a cycle.
 
 3.5 Open and release sequences
 ------------------------------
@@ -589,14 +594,14 @@ status of MIGRATE_ACK. A refused MIGRATE changes nothing.
 4. MIGRATING when map[Q] has its migrating flag set.
 5. SAME_NODE when B is the node of map[Q].
 
-The lowest free slot is taken. A slot is free again when its RESUME has been
-sent, its node word has been decremented and its DONE packet has been
-queued. MAP_WRITE of a
+The lowest free slot is taken. A slot is free from the cycle in which its
+RESUME is on the pins (section 2.3), and it is chosen again only once its
+node word has been decremented and its DONE packet has been queued. MAP_WRITE of a
 queue with its migrating flag set is refused with MIGRATING. MAP_WRITE of an
 uncorrectable entry is executed and repairs it, and the error is still
 counted and reported. SET_MARKER_BASE is refused with SLOTS_OPEN while a
 slot is open and with BAD_VALUE when the marker range would reach the null
-pointer. A command accepted in the cycle in which BIST starts is answered with
+pointer. SLOTS_OPEN is checked first. A command accepted in the cycle in which BIST starts is answered with
 NOT_READY, or with zero fields for SLOT_READ.
 
 5.2 Engine packets
@@ -612,13 +617,17 @@ sent when the open count of a node returns to 0.
 
 DONE waits as one pending bit per slot until the response queue has room,
 so a release never waits for ``cfg_out_ready``. NODE_DRAINED waits as a node
-number in a queue of 32 entries, filled by the node sequencer's decrement,
-and is sent ahead of DONE. It needs no context read and holds no slot, and
+number in a queue of 32 entries, filled by the node sequencer's decrement.
+A waiting NODE_DRAINED is sent before a waiting DONE. The decrement of a
+release ends after its DONE has been built, so the NODE_DRAINED of the
+release that empties a node can follow that release's own DONE. It needs no context read and holds no slot, and
 the queue cannot fill, because each entry follows a release and it is
 emptied first. The response
 queue holds 4 packets and the output register a fifth. Engine packets never
 take the last free place, so a command can always be accepted, and after
-each command response a waiting engine packet goes first.
+each command response a waiting engine packet goes first. A DONE is claimed
+then but reads its context for several cycles, and a command response that
+is ready in that time goes ahead of it.
 
 ERROR packets carry a memory identifier, an error kind and an address. The
 identifiers are those of the wrappers (0 to 3 map banks, 4 context, 5 and 6
@@ -662,7 +671,8 @@ context uncorrectable       SLOT_READ and DONE carry zero fields except the slot
 journal row uncorrectable   the journal stops, every release stops                       counter, flags 0 and 2,
                                                                                          two-beat ERROR
 journal overflow            the redirected cell that does not fit is lost                flag 1, ERROR
-unexpected lane event       ignored, and not counted while PURGED is outstanding         counter, flag 3
+unexpected lane event       ignored. FROZEN, FROZEN_EMPTY and MARKER are not counted     counter, flag 3
+                            while PURGED is outstanding
 lane event during BIST      ignored, ENQUEUE answered with no redirect                   flag 4
 ==========================  ===========================================================  ===========================
 
@@ -683,8 +693,8 @@ placement and are balanced to within 1% of their length. A ``DLLx1`` lockup
 latch is inserted wherever a chain passes from flops of the ``clk`` tree to
 the TAP data registers behind ``clock_mux``. In scan mode ``clock_mux`` clocks
 those registers from ``clk``, so every chain shifts on the core clock pin at
-100 MHz. The clock gates are ``ICGx1`` cells behind ``clock_gate`` with their
-SE pin on ``scan_en``.
+100 MHz. The RTL instantiates ``ICGx1`` behind ``clock_gate``, with the SE pin on
+``scan_en``, and the flow uses ``ICGx2`` and larger.
 
 The flops that stay out of the chains are the following, 29 in all.
 
@@ -737,9 +747,10 @@ TAIL     the collars hand the macros back before ``bist_active`` falls
 =======  ==================================================================
 
 ``bist_init_request`` pulses once at the end of TAIL, also after a stop, and
-the map and node tables are then initialised again. A request made while a
-slot is open or the initialisation is running is refused and changes
-nothing. The collar results are cleared when a run starts. A core reset
+the map and node tables are then initialised again. A request is refused and changes nothing
+unless no slot is open, the initialisation is done, no command is executing,
+and no DONE, NODE_DRAINED or node update of a finished migration is
+waiting. The collar results are cleared when a run starts. A core reset
 leaves them, for the reason given in section 8.
 
 7.3 TAP
@@ -790,7 +801,8 @@ Mode       Clocks                      Held constant
 =========  ==========================  =========================================================
 func       clk 1.0 ns, tck 20 ns       ``scan_en`` = 0, ``scan_mode`` = 0
 shift      clk 10 ns, tck 20 ns        ``scan_mode`` = 1, ``jtag_trst_n`` = 0
-bist       clk 1.0 ns, tck 20 ns       ``scan_en`` = 0, ``scan_mode`` = 0
+bist       clk 1.0 ns, tck 20 ns       ``scan_en`` = 0, ``scan_mode`` = 0, ``scan_in`` = 0,
+                                       the nine collar ``active`` registers = 1
 =========  ==========================  =========================================================
 
 In shift mode ``scan_en`` is left free and timed as a 100 MHz input, setup
