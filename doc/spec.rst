@@ -601,8 +601,23 @@ queue with its migrating flag set is refused with MIGRATING. MAP_WRITE of an
 uncorrectable entry is executed and repairs it, and the error is still
 counted and reported. SET_MARKER_BASE is refused with SLOTS_OPEN while a
 slot is open and with BAD_VALUE when the marker range would reach the null
-pointer. SLOTS_OPEN is checked first. A command accepted in the cycle in which BIST starts is answered with
-NOT_READY, or with zero fields for SLOT_READ.
+pointer. SLOTS_OPEN is checked first. Commands accepted around a BIST start are answered as follows. Cycles are
+counted from the first ``clk`` edge after the Update-DR that sets run
+(cycle 0), and a command is accepted in cycle n when the handshake is taken
+on edge n. BIST starts in cycle 2, or in cycle 3 when the run bit takes
+three cycles to cross, and every cycle below is then one later.
+
+* MIGRATE, MAP_WRITE, MAP_READ and SLOT_READ accepted in cycles 1 to 3 are
+  answered with NOT_READY, or with zero fields for SLOT_READ.
+* NODE_READ accepted in cycle 1 waits through the run and is answered about
+  2,840 cycles later with status OK and the initialised node word. Accepted
+  in cycles 2 and 3 it is answered with NOT_READY.
+* STATUS_READ, SET_MARKER_BASE and CLEAR_ERRORS accepted in cycles 1 to 3
+  are executed as usual.
+
+No command is accepted from cycle 4 until the initialisation after the run
+has ended. A command accepted a few cycles before cycle 1 is still executing
+when the request arrives, so BIST is refused (section 9.3 of the interface).
 
 5.2 Engine packets
 ------------------
