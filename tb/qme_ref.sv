@@ -8,6 +8,7 @@ module qme_ref
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_mode,
   input  longint unsigned    cycle,
   input  logic [3:0]         ev_valid,
   input  logic [15:0]        ev_kind,
@@ -138,7 +139,9 @@ module qme_ref
   int           high_count;
   int           reset_epoch;
   bit           accepting;
-  bit           previous_reset;
+  bit [3:0]     reset_history;     // in reset at the previous edges, the last in bit 0
+  bit           late_check;
+  bit           late_due [2];      // verdicts due in the cycle after the pin's fall
   longint       release_cycle;
   bit           init_pending;
   longint       ready_cycle;
@@ -351,7 +354,8 @@ module qme_ref
     purge_seen     = 0;
     purged         = 0;
     init_pending   = 0;
-    previous_reset = 0;
+    reset_history  = '0;
+    late_check     = 0;
     reset_active   = 0;
     reset_pulse    = 0;
     for (int j = 0; j < 16; j++)
@@ -1195,8 +1199,24 @@ module qme_ref
     // ------------------------------------------------------------------------
     // Reset
     // ------------------------------------------------------------------------
+    // The engine's reset is registered on the first clk edge after rst_n
+    // falls, so that edge is a normal one and the verdicts it loaded are on
+    // the pins in the next cycle. Scan mode passes the pin straight through,
+    // and an engine that has not left reset since power-up holds no verdict.
+    if (late_check)
+      for (int l = 0; l < 2; l++)
+        if (late_due[l] && !rdr_valid[l])
+          fail($sformatf("lane %0d: no verdict in the cycle after the first clk edge since rst_n fell", l));
+        else if (!late_due[l] && rdr_valid[l])
+          fail($sformatf("lane %0d: verdict without an enqueue in the cycle after the first clk edge since rst_n fell", l));
+    late_check = 0;
+
     if (in_reset) begin
       if (!reset_active) begin
+        index = int'((cycle + 1 - VERDICT_LATENCY) % 8);
+        for (int l = 0; l < 2; l++)
+          late_due[l] = cycle + 1 >= VERDICT_LATENCY && ring_valid[index][l] && ring_epoch[index][l] == reset_epoch;
+        late_check   = !scan_mode && accepting;
         reset_active = 1;
         reset_epoch++;
         forget_engine();
@@ -1211,21 +1231,22 @@ module qme_ref
       if (high_count < 1000000)
         high_count++;
     end
-    accepting = !in_reset && high_count >= 3;
+    accepting = !in_reset && high_count > RESET_FIRST_EVENT;
     if (high_count == 1)
       release_cycle = longint'(cycle);
     if (high_count == 1)
       init_pending = 1;
 
-    // outputs of a cycle that follows a reset edge are all quiet
-    if (previous_reset) begin
+    // The engine's reset follows the pin on the next clk edge and acts on the
+    // one after it. Until then the ports still carry whole words.
+    if (reset_history[RESET_QUIET_EDGES-1]) begin
       if (rdr_valid != 0 || rdr_notice_valid || lnk_valid != 0 || cfg_out_valid || map_rsp_valid)
         fail($sformatf("output valid in reset: rdr %b notice %b lnk %b cfg %b map %b",
                        rdr_valid, rdr_notice_valid, lnk_valid, cfg_out_valid, map_rsp_valid));
       if (cfg_in_ready || map_req_ready)
         fail("port ready in reset");
     end
-    previous_reset = in_reset;
+    reset_history = {reset_history[2:0], in_reset};
 
     if (init_pending && !in_reset) begin
       if (cfg_in_ready || map_req_ready) begin
@@ -1233,11 +1254,11 @@ module qme_ref
         init_pending = 0;
         if (trace)
           $display("trace %0d ports ready %0d cycles after the first accepted cycle", cycle,
-                   ready_cycle - (release_cycle + 2));
-        if (ready_cycle - (release_cycle + 2) < longint'(init_min))
+                   ready_cycle - (release_cycle + RESET_FIRST_EVENT));
+        if (ready_cycle - (release_cycle + RESET_FIRST_EVENT) < longint'(init_min))
           fail($sformatf("port ready %0d cycles after the first accepted cycle, initialisation takes %0d",
-                         ready_cycle - (release_cycle + 2), INIT_CYCLES));
-      end else if (!bist_lanes && longint'(cycle) - (release_cycle + 2) > longint'(init_max)) begin
+                         ready_cycle - (release_cycle + RESET_FIRST_EVENT), INIT_CYCLES));
+      end else if (!bist_lanes && longint'(cycle) - (release_cycle + RESET_FIRST_EVENT) > longint'(init_max)) begin
         fail($sformatf("ports still not ready %0d cycles after reset", longint'(cycle) - release_cycle));
         init_pending = 0;
       end

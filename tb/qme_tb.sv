@@ -155,6 +155,7 @@ module qme_tb;
   qme_ref model (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_mode          (scan_mode),
     .cycle              (cycle),
     .ev_valid           (ev_valid),
     .ev_kind            (ev_kind),
@@ -433,9 +434,15 @@ module qme_tb;
   // ==========================================================================
   // Resets
   // ==========================================================================
-  task automatic core_reset(int length = RESET_MIN_CYCLES, bit wait_engine = 1);
+  // The pin falls at phase (a fraction of the period) after a clk rising
+  // edge, or at a random phase away from both edges.
+  task automatic core_reset(int length = RESET_MIN_CYCLES, bit wait_engine = 1, real phase = -1.0);
+    real offset;
     @(posedge clk);
-    #(period_ns * (0.1 + 0.1 * real'(rnd() % 4) + ((rnd() % 2 == 1) ? 0.5 : 0.0)));
+    offset = phase;
+    if (offset < 0.0)
+      offset = 0.1 + 0.1 * real'(rnd() % 4) + ((rnd() % 2 == 1) ? 0.5 : 0.0);
+    #(period_ns * offset);
     rst_n = 0;
     #(period_ns * real'(length));
     rst_n = 1;
@@ -1542,6 +1549,14 @@ module qme_tb;
     tick(400);
     stop_churn();
     core_reset(RESET_MIN_CYCLES, 1);
+    churn_on = 1;
+    tick(800);
+
+    // The pin falls a quarter period before a clk edge with every port busy
+    step("core reset a quarter period before a clk edge");
+    stop_churn();
+    core_reset(RESET_MIN_CYCLES, 1, 0.75);
+    rewrite_map();
     churn_on = 1;
     tick(800);
 
