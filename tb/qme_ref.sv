@@ -479,6 +479,11 @@ module qme_ref
     return marker_base + 16'(s);
   endfunction
 
+  // Link writes owed to held cells, accepted on no port yet
+  function automatic int links_owed();
+    return link_expected.size();
+  endfunction
+
   // ==========================================================================
   // Commands from the testbench
   // ==========================================================================

@@ -1620,6 +1620,126 @@ module qme_tb;
       tick();
   endtask
 
+  // Two migrations wait at their markers with FROZEN reported and two cells
+  // held each, so every later enqueue of either queue is a journal record.
+  task automatic two_held_queues(logic [8:0] node_old, logic [8:0] node_new);
+    load_queues.delete();
+    for (int i = 0; i < 2; i++) begin
+      load_queues.push_back(fresh_queue());
+      add_queue(load_queues[i], node_old, 4);
+    end
+    wait_commands();
+    qm.node_stalled[node_old] = 1;
+    qm.hold_new_markers = 1;
+    qm.deq_percent = 100;
+    foreach (load_queues[i])
+      void'(migrate(load_queues[i], node_new));
+    foreach (load_queues[i])
+      wait_at_marker(load_queues[i]);
+    qm.enqueue_clear();
+    qm.enq_percent = 0;
+    for (int i = 0; i < 2; i++) begin
+      enqueue_both(load_queues[0], load_queues[1]);
+      tick();
+    end
+    tick(20);
+  endtask
+
+  function automatic void enqueue_both(logic [11:0] lane0, logic [11:0] lane1);
+    qm.enq_force_valid[0] = 1;
+    qm.enq_force_queue[0] = lane0;
+    qm.enq_force_valid[1] = 1;
+    qm.enq_force_queue[1] = lane1;
+  endfunction
+
+  // ==========================================================================
+  // Link ports at two records a cycle
+  // ==========================================================================
+  // While records wait, every ready port must be offered a write, so the
+  // backlog grows only by the ready-low port-cycles. The records on their way
+  // from the verdict to the ports are below the threshold.
+  localparam int OFFER_BACKLOG = 64;
+
+  bit           offer_watch;
+  int           offer_low;
+  int           offer_ready;
+  int           offer_taken;
+  int           offer_missed;
+  int           backlog_peak;
+
+  always @(posedge clk)
+    if (offer_watch) begin
+      offer_low += 2 - $countones(lnk_ready);
+      if (model.links_owed() > backlog_peak)
+        backlog_peak = model.links_owed();
+      if (model.links_owed() >= OFFER_BACKLOG)
+        for (int p = 0; p < 2; p++)
+          if (lnk_ready[p]) begin
+            offer_ready++;
+            if (lnk_valid[p])
+              offer_taken++;
+            else
+              offer_missed++;
+          end
+    end
+
+  function automatic void offer_start();
+    offer_low    = 0;
+    offer_ready  = 0;
+    offer_taken  = 0;
+    offer_missed = 0;
+    backlog_peak = 0;
+    offer_watch  = 1;
+  endfunction
+
+  task automatic offer_end(string pattern);
+    int waited;
+    waited = 0;
+    while (model.links_owed() >= OFFER_BACKLOG && waited < 4000) begin
+      tick();
+      waited++;
+    end
+    offer_watch = 0;
+    $display("links, %s: %0d ready-low port-cycles, %0d ready port-cycles with records waiting, %0d writes accepted, backlog up to %0d",
+             pattern, offer_low, offer_ready, offer_taken, backlog_peak);
+    if (offer_missed > 0)
+      tb_fail($sformatf("links, %s: %0d of %0d ready port-cycles with records waiting had no write",
+                        pattern, offer_missed, offer_ready));
+    if (backlog_peak > offer_low + OFFER_BACKLOG)
+      tb_fail($sformatf("links, %s: backlog reached %0d link writes after %0d ready-low port-cycles",
+                        pattern, backlog_peak, offer_low));
+  endtask
+
+  task automatic link_stream_periodic();
+    restart("two records a cycle, link port 0 low every third cycle");
+    two_held_queues(9'd80, 9'd81);
+    for (int i = 0; i < 1400; i++)
+      link_script(1, (i % 3 == 0) ? 2'b10 : 2'b11);
+    offer_start();
+    for (int i = 0; i < 1400; i++) begin
+      enqueue_both(load_queues[0], load_queues[1]);
+      tick();
+    end
+    offer_end("port 0 low every third cycle");
+    settle();
+  endtask
+
+  // Each port is low in 20% of cycles at random, up to 950 port-cycles.
+  task automatic link_stream_random();
+    restart("two records a cycle, each link port ready in 80% of cycles");
+    two_held_queues(9'd82, 9'd83);
+    qm.lnk_budget        = LINK_STALL_BUDGET - 10;
+    qm.lnk_stall_percent = 20;
+    offer_start();
+    for (int i = 0; i < 6000 && link_low_interval < qm.lnk_budget - 2; i++) begin
+      enqueue_both(load_queues[0], load_queues[1]);
+      tick();
+    end
+    qm.lnk_stall_percent = 0;
+    offer_end("each port ready in 80% of cycles");
+    settle();
+  endtask
+
   task automatic test_links();
     logic [63:0] data;
     int          waited;
@@ -1655,6 +1775,9 @@ module qme_tb;
     if (link_low_worst < LINK_STALL_BUDGET)
       tb_fail($sformatf("one-port stall used %0d port-cycles of the budget, planned %0d",
                         link_low_worst, LINK_STALL_BUDGET));
+
+    link_stream_periodic();
+    link_stream_random();
 
     // Beyond the budget the journal overflows, the flag sticks and an ERROR
     // packet is sent. Every slot is open, and lane 0 names slots 0 to 15 and
@@ -2591,6 +2714,7 @@ module qme_tb;
     first_held_aligned       = 0;
     measuring    = 0;
     bist_ports_closed = 0;
+    offer_watch       = 0;
     lane_events_accepted = 0;
     measure_cycles = 0;
     open_slot_sum  = 0;
