@@ -22,6 +22,7 @@ package qme_defs;
   localparam int          RESET_FIRST_EVENT = 3;      // rst_n rising in cycle c, first event in c+3
   localparam int          RESET_QUIET_EDGES = 2;      // clk edges from the fall of rst_n to idle ports
   localparam int          LINK_STALL_BUDGET = 960;
+  localparam int          JOURNAL_RECORDS   = 1024;
   localparam int          ENGINE_CYCLES_MAX = 16;
   localparam int          ACK_MIN_CYCLES    = 9;
 

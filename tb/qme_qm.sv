@@ -296,6 +296,52 @@ module qme_qm
     return frozen_list.size();
   endfunction
 
+  // A held cell that the engine lost is taken out of its queue's order.
+  function automatic void forget_cell(logic [15:0] c);
+    logic [11:0] q;
+    q = cell_queue[c];
+    foreach (q_cells[q][i])
+      if (q_cells[q][i] == c) begin
+        q_cells[q].delete(i);
+        cell_busy[c] = 0;
+        pool.push_back(c);
+        return;
+      end
+    fail($sformatf("lost cell %04h is not queued in queue %03h", c, q));
+  endfunction
+
+  // Every cell of q is reached from its head through link memory, in
+  // enqueue order, and the walk ends at its tail.
+  function automatic bit list_intact(logic [11:0] q);
+    logic [15:0] c;
+    int          index;
+    c     = q_head[q];
+    index = 0;
+    if (q_marker_in[q] || q_cells[q].size() == 0)
+      return 1;
+    while (1) begin
+      if (index >= q_cells[q].size() || c != q_cells[q][index]) begin
+        fail($sformatf("queue %03h: cell %0d of %0d in its list is %04h, enqueued as %04h", q, index,
+                       q_cells[q].size(), c, (index < q_cells[q].size()) ? q_cells[q][index] : NULL_CELL));
+        return 0;
+      end
+      index++;
+      if (c == q_tail[q])
+        break;
+      if (!link_live[c]) begin
+        fail($sformatf("queue %03h: the list ends at %04h, so the %0d cells enqueued after it cannot be reached",
+                       q, c, q_cells[q].size() - index));
+        return 0;
+      end
+      c = link_next[c];
+    end
+    if (index != q_cells[q].size()) begin
+      fail($sformatf("queue %03h: tail %04h reached after %0d of %0d cells", q, c, index, q_cells[q].size()));
+      return 0;
+    end
+    return 1;
+  endfunction
+
   function automatic int busy_cells();
     return 16'hF000 - pool.size();
   endfunction

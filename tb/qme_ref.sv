@@ -62,6 +62,8 @@ module qme_ref
   logic [15:0]  sl_tail       [SLOTS];
   bit           sl_empty      [SLOTS];
   logic [15:0]  sl_held       [SLOTS][$];
+  int           sl_owed       [SLOTS][$];   // link writes owed when each held cell's verdict came
+  logic [15:0]  sl_handoff    [SLOTS];
   int           sl_links      [SLOTS];
   longint       sl_accept     [SLOTS];
   longint       sl_freeze     [SLOTS];
@@ -248,6 +250,8 @@ module qme_ref
   bit           silent_link_errors;
   bit           links_lossy;         // records lost to an overflow: link data is not checked
   int           closed_links [int];  // links still due at a lossy RESUME, by address, with their slot
+  logic [15:0]  link_written [int];  // link words accepted while records can be lost, by address
+  logic [15:0]  lost_cells [$];      // held cells that no link reached, found at RESUME
 
   function automatic void fail(string text);
     errors++;
@@ -282,6 +286,7 @@ module qme_ref
     for (int s = 0; s < SLOTS; s++) begin
       sl_state[s] = SL_FREE;
       sl_held[s].delete();
+      sl_owed[s].delete();
       sl_links[s] = 0;
     end
     for (int q = 0; q < QUEUES; q++) begin
@@ -296,6 +301,7 @@ module qme_ref
     link_early_cycle.delete();
     link_early_data.delete();
     closed_links.delete();
+    link_written.delete();
     out_beats.delete();
     in_command = 0;
     for (int i = 0; i < 8; i++) begin
@@ -331,6 +337,7 @@ module qme_ref
     init_max          = INIT_CYCLES;
     silent_link_errors = 0;
     links_lossy       = 0;
+    lost_cells.delete();
   endfunction
 
   initial begin
@@ -484,6 +491,13 @@ module qme_ref
     return link_expected.size();
   endfunction
 
+  function automatic int held_index(int s, logic [15:0] c);
+    foreach (sl_held[s][i])
+      if (sl_held[s][i] == c)
+        return i;
+    return -1;
+  endfunction
+
   // ==========================================================================
   // Commands from the testbench
   // ==========================================================================
@@ -541,6 +555,8 @@ module qme_ref
     int           s;
     check_link_word(word);
     links_written++;
+    if (links_lossy)
+      link_written[int'(address)] = word[15:0];
     if (closed_links.exists(int'(address))) begin
       fail($sformatf("link port %0d: link[%04h] of slot %0d written after the slot's RESUME",
                      port, address, closed_links[int'(address)]));
@@ -654,6 +670,7 @@ module qme_ref
     sl_tail[s]      = NULL_CELL;
     sl_empty[s]     = 0;
     sl_held[s].delete();
+    sl_owed[s].delete();
     sl_links[s]     = 0;
     sl_accept[s]    = pending[p].accepted;
     sl_freeze[s]    = longint'(cycle);
@@ -685,8 +702,15 @@ module qme_ref
       fail($sformatf("HANDOFF of queue %03h in slot %0d before its marker or FROZEN_EMPTY (state %s)",
                      q, s, sl_state[s].name()));
     expected = (sl_held[s].size() > 0) ? sl_held[s][sl_held[s].size()-1] : NULL_CELL;
-    if (pointer != expected)
+    // When records can be lost, the hold tail is the last held cell that was
+    // kept, which is known only when the slot's link writes are done. It is
+    // checked at RESUME.
+    if (links_lossy && sl_held[s].size() > 0) begin
+      if (held_index(s, pointer) < 0)
+        fail($sformatf("HANDOFF of queue %03h carries %04h, not a held cell of slot %0d", q, pointer, s));
+    end else if (pointer != expected)
       fail($sformatf("HANDOFF of queue %03h carries %04h, hold tail is %04h", q, pointer, expected));
+    sl_handoff[s] = pointer;
     if (node != sl_new[s])
       fail($sformatf("HANDOFF of queue %03h carries node %0d, new node is %0d", q, node, sl_new[s]));
     if (!sl_contended[s] && open_slots() == 1 && pending.size() == 0
@@ -715,6 +739,7 @@ module qme_ref
     // A link of a lost record is never written, and any other one must not come after RESUME.
     if (links_lossy) begin
       int owed [$];
+      kept_chain(s);
       foreach (link_expected[a])
         if (link_expected[a].slot == s)
           owed.push_back(a);
@@ -764,7 +789,58 @@ module qme_ref
     dones.push_back(d);
     sl_state[s] = SL_FREE;
     sl_held[s].delete();
+    sl_owed[s].delete();
     q_slot[q] = -1;
+  endfunction
+
+  // Follows the links written from the first held cell of slot s. The cells
+  // it reaches were kept and the last of them is the hold tail. Every other
+  // held cell was lost, which the journal allows only when it is full, so at
+  // least as many link writes were owed as it holds records, less a few that
+  // the engine may refuse early.
+  localparam int LOSS_OWED_MIN = JOURNAL_RECORDS - 16;
+
+  function automatic void kept_chain(int s);
+    bit          kept [$];
+    int          last;
+    int          next;
+    int          lost;
+    logic [15:0] chain_end;
+    if (sl_held[s].size() == 0)
+      return;
+    foreach (sl_held[s][i])
+      kept.push_back(i == 0);
+    last      = 0;
+    chain_end = sl_held[s][0];
+    while (link_written.exists(int'(chain_end))) begin
+      next = held_index(s, link_written[int'(chain_end)]);
+      if (next <= last) begin
+        fail($sformatf("slot %0d: link[%04h] = %04h is not a later held cell of the slot", s, chain_end,
+                       link_written[int'(chain_end)]));
+        break;
+      end
+      last       = next;
+      chain_end  = sl_held[s][next];
+      kept[next] = 1;
+    end
+    if (sl_handoff[s] != chain_end)
+      fail($sformatf("HANDOFF of queue %03h named hold tail %04h, the last held cell linked into the chain is %04h",
+                     sl_queue[s], sl_handoff[s], chain_end));
+    lost = 0;
+    foreach (kept[i])
+      if (!kept[i]) begin
+        lost++;
+        lost_cells.push_back(sl_held[s][i]);
+        if (sl_owed[s][i] < LOSS_OWED_MIN)
+          fail($sformatf("slot %0d: held cell %04h lost, with only %0d link writes owed at its verdict",
+                         s, sl_held[s][i], sl_owed[s][i]));
+      end
+    if (lost > 0)
+      note($sformatf("slot %0d of queue %03h: %0d of %0d held cells lost, hold tail %04h",
+                     s, sl_queue[s], lost, sl_held[s].size(), chain_end));
+    link_written.delete(int'(sl_tail[s]));
+    foreach (sl_held[s][i])
+      link_written.delete(int'(sl_held[s][i]));
   endfunction
 
   function automatic void on_purge(logic [11:0] q, logic [15:0] pointer, logic [8:0] node);
@@ -863,6 +939,7 @@ module qme_ref
       return;
     end
     sl_held[s].push_back(c);
+    sl_owed[s].push_back(link_expected.size());
     sl_progress[s] = longint'(cycle);
     if (sl_held[s].size() > 1)
       expect_link(s, sl_held[s][sl_held[s].size()-2], c);

@@ -1740,6 +1740,63 @@ module qme_tb;
     settle();
   endtask
 
+  // Beyond the budget the journal fills and redirected cells are lost. The
+  // enqueues stop while it is still full, so the last held cells of both
+  // queues are lost, and each HANDOFF must name the last held cell that was
+  // kept. The new node stays stalled until every list has been walked.
+  task automatic link_overflow_hold_tail();
+    logic [63:0] data;
+    logic [11:0] q [2];
+    int          waited;
+    bit          intact;
+    restart("journal overflow with the last held cells lost");
+    link_over_budget = 1;
+    model.errors_allowed     = 1;
+    model.silent_link_errors = 1;
+    model.links_lossy        = 1;
+    two_held_queues(9'd84, 9'd85);
+    q[0] = load_queues[0];
+    q[1] = load_queues[1];
+    qm.node_stalled[85] = 1;
+    link_script(700, 2'b00);
+    for (int i = 0; i < 640; i++) begin
+      enqueue_both(q[0], q[i % 2]);
+      tick();
+    end
+    tick(10);
+
+    // markers, then enqueues linked at each hold tail
+    release_marker(q[0], 0);
+    release_marker(q[1], 1);
+    waited = 0;
+    while ((model.q_redirect[q[0]] >= 0 || model.q_redirect[q[1]] >= 0) && waited < 100) begin
+      tick();
+      waited++;
+    end
+    for (int i = 0; i < 16; i++) begin
+      enqueue_both(q[0], q[1]);
+      tick();
+    end
+    wait_script();
+    wait_migration(q[0]);
+    wait_migration(q[1]);
+    tick(20);
+
+    model.flags_expected[FL_OVERFLOW] = 1;
+    read_status(-1, -1, data);
+    expect_error_packet(MEM_JOURNAL, ERR_OVERFLOW, 0);
+    if (model.lost_cells.size() == 0)
+      tb_fail("journal overflow: no held cell was lost, the stall did not fill the journal");
+    foreach (model.lost_cells[i])
+      qm.forget_cell(model.lost_cells[i]);
+    intact = qm.list_intact(q[0]);
+    intact = qm.list_intact(q[1]) && intact;
+    execute(OP_CLEAR_ERRORS, 48'h0, data, 1, ST_OK);
+    link_over_budget = 0;
+    if (intact)
+      settle();
+  endtask
+
   task automatic test_links();
     logic [63:0] data;
     int          waited;
@@ -1777,6 +1834,7 @@ module qme_tb;
                         link_low_worst, LINK_STALL_BUDGET));
 
     link_stream_periodic();
+    link_overflow_hold_tail();
     link_stream_random();
 
     // Beyond the budget the journal overflows, the flag sticks and an ERROR
