@@ -1038,6 +1038,8 @@ module qme_ref
           return;
         end
         check_field(c, "open", payload[47], sl_state[s] != SL_FREE);
+        if (payload[47] != (payload[46:40] != 0))
+          fail($sformatf("SLOT_DATA of slot %0d: open %0b with state %0d", s, payload[47], payload[46:40]));
         case (sl_state[s])
           SL_FREE:   check_field(c, "state", payload[46:40], 0);
           SL_FROZEN: check_field(c, "state", payload[46:40], 1);

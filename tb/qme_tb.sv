@@ -256,10 +256,13 @@ module qme_tb;
     cfg_out_ready = !cfg_out_stop && int'(rnd() % 100) < cfg_out_percent;
   endtask
 
+  longint       beat_cycle;        // cycle of the last command beat accepted
+
   always @(posedge clk)
     if (cfg_in_valid && cfg_in_ready && beat_data.size() > 0) begin
       void'(beat_data.pop_front());
       void'(beat_last.pop_front());
+      beat_cycle = longint'(cycle);
     end
 
   function automatic int send(logic [7:0] opcode, logic [47:0] operands, bit automatic_check = 1,
@@ -1394,7 +1397,126 @@ module qme_tb;
     cfg_out_percent = 100;
     settle();
     read_status(0, 0, data);
+    status_after_migrate();
+    slot_read_around_resume();
     random_phase(3000);
+  endtask
+
+  // ==========================================================================
+  // Slot state seen by STATUS and SLOT_READ
+  // ==========================================================================
+  // Commands are executed in order, so a STATUS accepted after a MIGRATE that
+  // is answered OK counts that slot, even in the first cycle that
+  // cfg_in_ready allows.
+  task automatic status_after_migrate();
+    logic [11:0] q [5];
+    logic [63:0] data;
+    int          id;
+    longint      migrate_cycle;
+    restart("STATUS right after a MIGRATE, SLOT_READ around a RESUME");
+    qm.node_stalled[410] = 1;
+    qm.hold_new_markers = 1;
+    qm.deq_percent = 100;
+    for (int k = 0; k < 5; k++) begin
+      q[k] = fresh_queue();
+      add_queue(q[k], 9'd410, 3);
+    end
+    wait_commands();
+
+    for (int k = 0; k < 5; k++) begin
+      void'(migrate(q[k], 9'd411));
+      if (k == 0) begin
+        id = send(OP_STATUS_READ, '0, 0);
+        while (beat_data.size() > 1)
+          tick();
+        migrate_cycle = beat_cycle;
+      end else begin
+        wait_sent();
+        migrate_cycle = beat_cycle;
+        tick(ACK_MIN_CYCLES - 2 + k);
+        id = send(OP_STATUS_READ, '0, 0);
+      end
+      wait_response(id, data);
+      $display("STATUS accepted %0d cycles after a MIGRATE: %0d open slots", beat_cycle - migrate_cycle, data[47:40]);
+      if (int'(data[47:40]) != k + 1)
+        tb_fail($sformatf("STATUS accepted %0d cycles after a MIGRATE answered OK reports %0d open slots, %0d are open",
+                          beat_cycle - migrate_cycle, data[47:40], k + 1));
+    end
+
+    foreach (q[k]) begin
+      release_marker(q[k]);
+      wait_migration(q[k]);
+    end
+    read_status(0, 0, data);
+  endtask
+
+  // SLOT_DATA reports open and state of one cycle, and open is 1 exactly
+  // while the state is not free. One SLOT_READ is accepted in each cycle from
+  // the release's MARKER to a few cycles after its RESUME.
+  logic [11:0]  slot_watch_queue;
+  longint       slot_marker_cycle;
+  longint       slot_resume_cycle;
+
+  always @(posedge clk) begin
+    for (int l = 2; l < 4; l++)
+      if (ev_valid[l] && ev_kind[4*l +: 4] == EV_MARKER && ev_queue[12*l +: 12] == slot_watch_queue)
+        slot_marker_cycle = longint'(cycle);
+    if (rdr_notice_valid && rdr_notice_kind == NT_RESUME && rdr_notice_queue == slot_watch_queue)
+      slot_resume_cycle = longint'(cycle);
+  end
+
+  task automatic slot_read_around_resume();
+    logic [11:0] q;
+    logic [63:0] data;
+    int          slot;
+    int          id;
+    longint      read_cycle;
+    longint      lead;
+    bit          slot_open;
+    int          state;
+    int          ahead;
+    ahead = 0;
+    qm.node_stalled[412] = 1;
+    for (int offset = 0; offset < 12; offset++) begin
+      q = fresh_queue();
+      add_queue(q, 9'd412, 3);
+      wait_commands();
+      void'(migrate(q, 9'd413));
+      wait_at_marker(q);
+      slot = model.slot_of(q);
+      slot_watch_queue = q;
+      tick(4);
+      release_marker(q);
+      tick(offset);
+      id = send(OP_SLOT_READ, 48'(slot), 0);
+      wait_sent();
+      read_cycle = beat_cycle;
+      wait_response(id, data);
+      wait_migration(q);
+      tick(4);
+      slot_open = data[47];
+      state     = int'(data[46:40]);
+      lead      = slot_resume_cycle - read_cycle;
+      $display("SLOT_READ of slot %0d accepted %0d cycles after the MARKER and %0d before the RESUME: open %0b state %0d",
+               slot, read_cycle - slot_marker_cycle, lead, slot_open, state);
+      if (lead > 0 && lead <= 5)
+        ahead++;
+      if (slot_open != (state != 0))
+        tb_fail($sformatf("SLOT_READ accepted %0d cycles before the RESUME of its slot: open %0b with state %0d",
+                          lead, slot_open, state));
+      else if (lead < 0 && slot_open)
+        tb_fail($sformatf("SLOT_READ accepted %0d cycles after the RESUME of its slot reports it open in state %0d",
+                          -lead, state));
+      else if (slot_open && (data[11:0] != q || data[24:16] != 9'd413))
+        tb_fail($sformatf("SLOT_DATA of open slot %0d names queue %03h node %0d, expected %03h node 413",
+                          slot, data[11:0], data[24:16], q));
+      if (data[37:32] != 6'(slot))
+        tb_fail($sformatf("SLOT_DATA names slot %0d, slot %0d was read", data[37:32], slot));
+    end
+    if (ahead == 0)
+      tb_fail("no SLOT_READ was accepted in the 5 cycles before a RESUME");
+    slot_watch_queue = '0;
+    settle();
   endtask
 
   // ==========================================================================
@@ -2772,7 +2894,9 @@ module qme_tb;
     first_held_aligned       = 0;
     measuring    = 0;
     bist_ports_closed = 0;
+    beat_cycle        = 0;
     offer_watch       = 0;
+    slot_watch_queue  = '0;
     lane_events_accepted = 0;
     measure_cycles = 0;
     open_slot_sum  = 0;
