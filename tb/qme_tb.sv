@@ -2540,16 +2540,38 @@ module qme_tb;
     tb_fail("BIST never reported done");
   endtask
 
-  // Starts BIST with the engine idle and checks that the ports stay closed for the whole March.
-  task automatic bist_run(logic [8:0] mask, output logic [127:0] status);
+  longint       update_dr_cycle;
+  longint       lookup_cycle;
+  longint       bist_update_cycle;
+
+  always @(update_dr)
+    update_dr_cycle = longint'(cycle);
+
+  always @(posedge clk)
+    if (map_req_valid && map_req_ready)
+      lookup_cycle = longint'(cycle);
+
+  // Starts BIST with the engine idle and checks that the ports stay closed
+  // for the whole March. With lookups set, the lookup driver keeps going
+  // through the Update-DR until BIST has closed the port.
+  task automatic bist_run(logic [8:0] mask, output logic [127:0] status, input bit lookups = 0);
     int waited;
     stop_churn();
     qm.enq_percent = 0;
-    lookup_percent = 0;
+    if (!lookups)
+      lookup_percent = 0;
     tap_logic_reset();
     tap_write_ctrl(1, mask);
+    bist_update_cycle = update_dr_cycle;
     model.bist_lanes = 1;
     tick(8);
+    lookup_percent = 0;
+    if (lookups) begin
+      $display("last lookup accepted %0d cycles after the Update-DR that set run",
+               lookup_cycle - bist_update_cycle);
+      if (lookup_cycle < bist_update_cycle)
+        tb_fail("no lookup was accepted between the Update-DR that set run and the BIST start");
+    end
     bist_ports_closed = 1;
     tick(BIST_BUSY_CYCLES - 20);
     bist_ports_closed = 0;
@@ -2685,6 +2707,18 @@ module qme_tb;
     execute(OP_MAP_READ, {36'b0, q}, data);
     rewrite_map();
     traffic_after_bist();
+
+    // Lookups accepted just ahead of the start complete before the collars
+    // take the macros. The entries were initialised and never written.
+    step("lookups in every cycle up to the BIST start");
+    lookup_list.delete();
+    for (int i = 0; i < 6; i++)
+      lookup_list.push_back(fresh_queue());
+    lookup_migrating_percent = 0;
+    lookup_percent = 100;
+    bist_run(9'h1FF, status, 1);
+    check_bist(status, 9'h1FF, -1, 0);
+    rewrite_map();
 
     // a lane event during BIST gets no redirect and sets the BIST lane flag
     step("lane event during BIST");
@@ -2897,6 +2931,7 @@ module qme_tb;
     beat_cycle        = 0;
     offer_watch       = 0;
     slot_watch_queue  = '0;
+    lookup_cycle      = 0;
     lane_events_accepted = 0;
     measure_cycles = 0;
     open_slot_sum  = 0;
