@@ -2817,6 +2817,52 @@ module qme_tb;
     rewrite_map();
     traffic_after_bist();
     settle();
+    bist_purged();
+  endtask
+
+  // PURGED reported while BIST runs still ends the wait that follows a core
+  // reset, and no second PURGE is sent after the run.
+  longint       purged_cycle;
+
+  always @(posedge clk)
+    for (int l = 2; l < 4; l++)
+      if (ev_valid[l] && ev_kind[4*l +: 4] == EV_PURGED)
+        purged_cycle = longint'(cycle);
+
+  task automatic bist_purged();
+    logic [127:0] status;
+    logic [63:0]  data;
+    logic [11:0]  q;
+    int           waited;
+    restart("PURGED reported while BIST runs");
+    qm.report_delay_min = 1000;
+    qm.report_delay_max = 1000;
+    core_reset(RESET_MIN_CYCLES, 0);
+    waited = 0;
+    while (!model.purge_seen && waited < 2000) begin
+      tick();
+      waited++;
+    end
+    if (!model.purge_seen)
+      tb_fail("no PURGE after the core reset");
+    bist_run(9'h1FF, status);
+    check_bist(status, 9'h1FF, -1, 0);
+    qm.report_delay_min = 0;
+    qm.report_delay_max = 3;
+    $display("PURGED reported %0d cycles after the Update-DR that set run", purged_cycle - bist_update_cycle);
+    if (purged_cycle < bist_update_cycle + 10 || purged_cycle > bist_update_cycle + BIST_BUSY_CYCLES)
+      tb_fail("PURGED was not reported while BIST ran");
+
+    wait_ready();
+    q = fresh_queue();
+    add_queue(q, 9'd260, 4);
+    wait_commands();
+    read_status(0, 0, data);
+    qm.deq_percent = 100;
+    void'(migrate(q, 9'd261));
+    wait_migration(q);
+    execute(OP_CLEAR_ERRORS, 48'h0, data, 1, ST_OK);
+    settle();
   endtask
 
   task automatic traffic_after_bist();
@@ -2932,6 +2978,7 @@ module qme_tb;
     offer_watch       = 0;
     slot_watch_queue  = '0;
     lookup_cycle      = 0;
+    purged_cycle      = 0;
     lane_events_accepted = 0;
     measure_cycles = 0;
     open_slot_sum  = 0;
