@@ -8,6 +8,7 @@ module qme_ref
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_mode,
   input  longint unsigned    cycle,
   input  logic [3:0]         ev_valid,
   input  logic [15:0]        ev_kind,
@@ -61,6 +62,8 @@ module qme_ref
   logic [15:0]  sl_tail       [SLOTS];
   bit           sl_empty      [SLOTS];
   logic [15:0]  sl_held       [SLOTS][$];
+  int           sl_owed       [SLOTS][$];   // link writes owed when each held cell's verdict came
+  logic [15:0]  sl_handoff    [SLOTS];
   int           sl_links      [SLOTS];
   longint       sl_accept     [SLOTS];
   longint       sl_freeze     [SLOTS];
@@ -138,7 +141,9 @@ module qme_ref
   int           high_count;
   int           reset_epoch;
   bit           accepting;
-  bit           previous_reset;
+  bit [3:0]     reset_history;     // in reset at the previous edges, the last in bit 0
+  bit           late_check;
+  bit           late_due [2];      // verdicts due in the cycle after the pin's fall
   longint       release_cycle;
   bit           init_pending;
   longint       ready_cycle;
@@ -245,6 +250,8 @@ module qme_ref
   bit           silent_link_errors;
   bit           links_lossy;         // records lost to an overflow: link data is not checked
   int           closed_links [int];  // links still due at a lossy RESUME, by address, with their slot
+  logic [15:0]  link_written [int];  // link words accepted while records can be lost, by address
+  logic [15:0]  lost_cells [$];      // held cells that no link reached, found at RESUME
 
   function automatic void fail(string text);
     errors++;
@@ -279,6 +286,7 @@ module qme_ref
     for (int s = 0; s < SLOTS; s++) begin
       sl_state[s] = SL_FREE;
       sl_held[s].delete();
+      sl_owed[s].delete();
       sl_links[s] = 0;
     end
     for (int q = 0; q < QUEUES; q++) begin
@@ -293,6 +301,7 @@ module qme_ref
     link_early_cycle.delete();
     link_early_data.delete();
     closed_links.delete();
+    link_written.delete();
     out_beats.delete();
     in_command = 0;
     for (int i = 0; i < 8; i++) begin
@@ -328,6 +337,7 @@ module qme_ref
     init_max          = INIT_CYCLES;
     silent_link_errors = 0;
     links_lossy       = 0;
+    lost_cells.delete();
   endfunction
 
   initial begin
@@ -351,7 +361,8 @@ module qme_ref
     purge_seen     = 0;
     purged         = 0;
     init_pending   = 0;
-    previous_reset = 0;
+    reset_history  = '0;
+    late_check     = 0;
     reset_active   = 0;
     reset_pulse    = 0;
     for (int j = 0; j < 16; j++)
@@ -475,6 +486,18 @@ module qme_ref
     return marker_base + 16'(s);
   endfunction
 
+  // Link writes owed to held cells, accepted on no port yet
+  function automatic int links_owed();
+    return link_expected.size();
+  endfunction
+
+  function automatic int held_index(int s, logic [15:0] c);
+    foreach (sl_held[s][i])
+      if (sl_held[s][i] == c)
+        return i;
+    return -1;
+  endfunction
+
   // ==========================================================================
   // Commands from the testbench
   // ==========================================================================
@@ -532,6 +555,8 @@ module qme_ref
     int           s;
     check_link_word(word);
     links_written++;
+    if (links_lossy)
+      link_written[int'(address)] = word[15:0];
     if (closed_links.exists(int'(address))) begin
       fail($sformatf("link port %0d: link[%04h] of slot %0d written after the slot's RESUME",
                      port, address, closed_links[int'(address)]));
@@ -645,6 +670,7 @@ module qme_ref
     sl_tail[s]      = NULL_CELL;
     sl_empty[s]     = 0;
     sl_held[s].delete();
+    sl_owed[s].delete();
     sl_links[s]     = 0;
     sl_accept[s]    = pending[p].accepted;
     sl_freeze[s]    = longint'(cycle);
@@ -676,8 +702,15 @@ module qme_ref
       fail($sformatf("HANDOFF of queue %03h in slot %0d before its marker or FROZEN_EMPTY (state %s)",
                      q, s, sl_state[s].name()));
     expected = (sl_held[s].size() > 0) ? sl_held[s][sl_held[s].size()-1] : NULL_CELL;
-    if (pointer != expected)
+    // When records can be lost, the hold tail is the last held cell that was
+    // kept, which is known only when the slot's link writes are done. It is
+    // checked at RESUME.
+    if (links_lossy && sl_held[s].size() > 0) begin
+      if (held_index(s, pointer) < 0)
+        fail($sformatf("HANDOFF of queue %03h carries %04h, not a held cell of slot %0d", q, pointer, s));
+    end else if (pointer != expected)
       fail($sformatf("HANDOFF of queue %03h carries %04h, hold tail is %04h", q, pointer, expected));
+    sl_handoff[s] = pointer;
     if (node != sl_new[s])
       fail($sformatf("HANDOFF of queue %03h carries node %0d, new node is %0d", q, node, sl_new[s]));
     if (!sl_contended[s] && open_slots() == 1 && pending.size() == 0
@@ -706,6 +739,7 @@ module qme_ref
     // A link of a lost record is never written, and any other one must not come after RESUME.
     if (links_lossy) begin
       int owed [$];
+      kept_chain(s);
       foreach (link_expected[a])
         if (link_expected[a].slot == s)
           owed.push_back(a);
@@ -755,7 +789,58 @@ module qme_ref
     dones.push_back(d);
     sl_state[s] = SL_FREE;
     sl_held[s].delete();
+    sl_owed[s].delete();
     q_slot[q] = -1;
+  endfunction
+
+  // Follows the links written from the first held cell of slot s. The cells
+  // it reaches were kept and the last of them is the hold tail. Every other
+  // held cell was lost, which the journal allows only when it is full, so at
+  // least as many link writes were owed as it holds records, less a few that
+  // the engine may refuse early.
+  localparam int LOSS_OWED_MIN = JOURNAL_RECORDS - 16;
+
+  function automatic void kept_chain(int s);
+    bit          kept [$];
+    int          last;
+    int          next;
+    int          lost;
+    logic [15:0] chain_end;
+    if (sl_held[s].size() == 0)
+      return;
+    foreach (sl_held[s][i])
+      kept.push_back(i == 0);
+    last      = 0;
+    chain_end = sl_held[s][0];
+    while (link_written.exists(int'(chain_end))) begin
+      next = held_index(s, link_written[int'(chain_end)]);
+      if (next <= last) begin
+        fail($sformatf("slot %0d: link[%04h] = %04h is not a later held cell of the slot", s, chain_end,
+                       link_written[int'(chain_end)]));
+        break;
+      end
+      last       = next;
+      chain_end  = sl_held[s][next];
+      kept[next] = 1;
+    end
+    if (sl_handoff[s] != chain_end)
+      fail($sformatf("HANDOFF of queue %03h named hold tail %04h, the last held cell linked into the chain is %04h",
+                     sl_queue[s], sl_handoff[s], chain_end));
+    lost = 0;
+    foreach (kept[i])
+      if (!kept[i]) begin
+        lost++;
+        lost_cells.push_back(sl_held[s][i]);
+        if (sl_owed[s][i] < LOSS_OWED_MIN)
+          fail($sformatf("slot %0d: held cell %04h lost, with only %0d link writes owed at its verdict",
+                         s, sl_held[s][i], sl_owed[s][i]));
+      end
+    if (lost > 0)
+      note($sformatf("slot %0d of queue %03h: %0d of %0d held cells lost, hold tail %04h",
+                     s, sl_queue[s], lost, sl_held[s].size(), chain_end));
+    link_written.delete(int'(sl_tail[s]));
+    foreach (sl_held[s][i])
+      link_written.delete(int'(sl_held[s][i]));
   endfunction
 
   function automatic void on_purge(logic [11:0] q, logic [15:0] pointer, logic [8:0] node);
@@ -854,6 +939,7 @@ module qme_ref
       return;
     end
     sl_held[s].push_back(c);
+    sl_owed[s].push_back(link_expected.size());
     sl_progress[s] = longint'(cycle);
     if (sl_held[s].size() > 1)
       expect_link(s, sl_held[s][sl_held[s].size()-2], c);
@@ -952,6 +1038,8 @@ module qme_ref
           return;
         end
         check_field(c, "open", payload[47], sl_state[s] != SL_FREE);
+        if (payload[47] != (payload[46:40] != 0))
+          fail($sformatf("SLOT_DATA of slot %0d: open %0b with state %0d", s, payload[47], payload[46:40]));
         case (sl_state[s])
           SL_FREE:   check_field(c, "state", payload[46:40], 0);
           SL_FROZEN: check_field(c, "state", payload[46:40], 1);
@@ -1195,8 +1283,24 @@ module qme_ref
     // ------------------------------------------------------------------------
     // Reset
     // ------------------------------------------------------------------------
+    // The engine's reset is registered on the first clk edge after rst_n
+    // falls, so that edge is a normal one and the verdicts it loaded are on
+    // the pins in the next cycle. Scan mode passes the pin straight through,
+    // and an engine that has not left reset since power-up holds no verdict.
+    if (late_check)
+      for (int l = 0; l < 2; l++)
+        if (late_due[l] && !rdr_valid[l])
+          fail($sformatf("lane %0d: no verdict in the cycle after the first clk edge since rst_n fell", l));
+        else if (!late_due[l] && rdr_valid[l])
+          fail($sformatf("lane %0d: verdict without an enqueue in the cycle after the first clk edge since rst_n fell", l));
+    late_check = 0;
+
     if (in_reset) begin
       if (!reset_active) begin
+        index = int'((cycle + 1 - VERDICT_LATENCY) % 8);
+        for (int l = 0; l < 2; l++)
+          late_due[l] = cycle + 1 >= VERDICT_LATENCY && ring_valid[index][l] && ring_epoch[index][l] == reset_epoch;
+        late_check   = !scan_mode && accepting;
         reset_active = 1;
         reset_epoch++;
         forget_engine();
@@ -1211,21 +1315,22 @@ module qme_ref
       if (high_count < 1000000)
         high_count++;
     end
-    accepting = !in_reset && high_count >= 3;
+    accepting = !in_reset && high_count > RESET_FIRST_EVENT;
     if (high_count == 1)
       release_cycle = longint'(cycle);
     if (high_count == 1)
       init_pending = 1;
 
-    // outputs of a cycle that follows a reset edge are all quiet
-    if (previous_reset) begin
+    // The engine's reset follows the pin on the next clk edge and acts on the
+    // one after it. Until then the ports still carry whole words.
+    if (reset_history[RESET_QUIET_EDGES-1]) begin
       if (rdr_valid != 0 || rdr_notice_valid || lnk_valid != 0 || cfg_out_valid || map_rsp_valid)
         fail($sformatf("output valid in reset: rdr %b notice %b lnk %b cfg %b map %b",
                        rdr_valid, rdr_notice_valid, lnk_valid, cfg_out_valid, map_rsp_valid));
       if (cfg_in_ready || map_req_ready)
         fail("port ready in reset");
     end
-    previous_reset = in_reset;
+    reset_history = {reset_history[2:0], in_reset};
 
     if (init_pending && !in_reset) begin
       if (cfg_in_ready || map_req_ready) begin
@@ -1233,11 +1338,11 @@ module qme_ref
         init_pending = 0;
         if (trace)
           $display("trace %0d ports ready %0d cycles after the first accepted cycle", cycle,
-                   ready_cycle - (release_cycle + 2));
-        if (ready_cycle - (release_cycle + 2) < longint'(init_min))
+                   ready_cycle - (release_cycle + RESET_FIRST_EVENT));
+        if (ready_cycle - (release_cycle + RESET_FIRST_EVENT) < longint'(init_min))
           fail($sformatf("port ready %0d cycles after the first accepted cycle, initialisation takes %0d",
-                         ready_cycle - (release_cycle + 2), INIT_CYCLES));
-      end else if (!bist_lanes && longint'(cycle) - (release_cycle + 2) > longint'(init_max)) begin
+                         ready_cycle - (release_cycle + RESET_FIRST_EVENT), INIT_CYCLES));
+      end else if (!bist_lanes && longint'(cycle) - (release_cycle + RESET_FIRST_EVENT) > longint'(init_max)) begin
         fail($sformatf("ports still not ready %0d cycles after reset", longint'(cycle) - release_cycle));
         init_pending = 0;
       end

@@ -155,6 +155,7 @@ module qme_tb;
   qme_ref model (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_mode          (scan_mode),
     .cycle              (cycle),
     .ev_valid           (ev_valid),
     .ev_kind            (ev_kind),
@@ -255,10 +256,13 @@ module qme_tb;
     cfg_out_ready = !cfg_out_stop && int'(rnd() % 100) < cfg_out_percent;
   endtask
 
+  longint       beat_cycle;        // cycle of the last command beat accepted
+
   always @(posedge clk)
     if (cfg_in_valid && cfg_in_ready && beat_data.size() > 0) begin
       void'(beat_data.pop_front());
       void'(beat_last.pop_front());
+      beat_cycle = longint'(cycle);
     end
 
   function automatic int send(logic [7:0] opcode, logic [47:0] operands, bit automatic_check = 1,
@@ -433,9 +437,15 @@ module qme_tb;
   // ==========================================================================
   // Resets
   // ==========================================================================
-  task automatic core_reset(int length = RESET_MIN_CYCLES, bit wait_engine = 1);
+  // The pin falls at phase (a fraction of the period) after a clk rising
+  // edge, or at a random phase away from both edges.
+  task automatic core_reset(int length = RESET_MIN_CYCLES, bit wait_engine = 1, real phase = -1.0);
+    real offset;
     @(posedge clk);
-    #(period_ns * (0.1 + 0.1 * real'(rnd() % 4) + ((rnd() % 2 == 1) ? 0.5 : 0.0)));
+    offset = phase;
+    if (offset < 0.0)
+      offset = 0.1 + 0.1 * real'(rnd() % 4) + ((rnd() % 2 == 1) ? 0.5 : 0.0);
+    #(period_ns * offset);
     rst_n = 0;
     #(period_ns * real'(length));
     rst_n = 1;
@@ -1387,7 +1397,126 @@ module qme_tb;
     cfg_out_percent = 100;
     settle();
     read_status(0, 0, data);
+    status_after_migrate();
+    slot_read_around_resume();
     random_phase(3000);
+  endtask
+
+  // ==========================================================================
+  // Slot state seen by STATUS and SLOT_READ
+  // ==========================================================================
+  // Commands are executed in order, so a STATUS accepted after a MIGRATE that
+  // is answered OK counts that slot, even in the first cycle that
+  // cfg_in_ready allows.
+  task automatic status_after_migrate();
+    logic [11:0] q [5];
+    logic [63:0] data;
+    int          id;
+    longint      migrate_cycle;
+    restart("STATUS right after a MIGRATE, SLOT_READ around a RESUME");
+    qm.node_stalled[410] = 1;
+    qm.hold_new_markers = 1;
+    qm.deq_percent = 100;
+    for (int k = 0; k < 5; k++) begin
+      q[k] = fresh_queue();
+      add_queue(q[k], 9'd410, 3);
+    end
+    wait_commands();
+
+    for (int k = 0; k < 5; k++) begin
+      void'(migrate(q[k], 9'd411));
+      if (k == 0) begin
+        id = send(OP_STATUS_READ, '0, 0);
+        while (beat_data.size() > 1)
+          tick();
+        migrate_cycle = beat_cycle;
+      end else begin
+        wait_sent();
+        migrate_cycle = beat_cycle;
+        tick(ACK_MIN_CYCLES - 2 + k);
+        id = send(OP_STATUS_READ, '0, 0);
+      end
+      wait_response(id, data);
+      $display("STATUS accepted %0d cycles after a MIGRATE: %0d open slots", beat_cycle - migrate_cycle, data[47:40]);
+      if (int'(data[47:40]) != k + 1)
+        tb_fail($sformatf("STATUS accepted %0d cycles after a MIGRATE answered OK reports %0d open slots, %0d are open",
+                          beat_cycle - migrate_cycle, data[47:40], k + 1));
+    end
+
+    foreach (q[k]) begin
+      release_marker(q[k]);
+      wait_migration(q[k]);
+    end
+    read_status(0, 0, data);
+  endtask
+
+  // SLOT_DATA reports open and state of one cycle, and open is 1 exactly
+  // while the state is not free. One SLOT_READ is accepted in each cycle from
+  // the release's MARKER to a few cycles after its RESUME.
+  logic [11:0]  slot_watch_queue;
+  longint       slot_marker_cycle;
+  longint       slot_resume_cycle;
+
+  always @(posedge clk) begin
+    for (int l = 2; l < 4; l++)
+      if (ev_valid[l] && ev_kind[4*l +: 4] == EV_MARKER && ev_queue[12*l +: 12] == slot_watch_queue)
+        slot_marker_cycle = longint'(cycle);
+    if (rdr_notice_valid && rdr_notice_kind == NT_RESUME && rdr_notice_queue == slot_watch_queue)
+      slot_resume_cycle = longint'(cycle);
+  end
+
+  task automatic slot_read_around_resume();
+    logic [11:0] q;
+    logic [63:0] data;
+    int          slot;
+    int          id;
+    longint      read_cycle;
+    longint      lead;
+    bit          slot_open;
+    int          state;
+    int          ahead;
+    ahead = 0;
+    qm.node_stalled[412] = 1;
+    for (int offset = 0; offset < 12; offset++) begin
+      q = fresh_queue();
+      add_queue(q, 9'd412, 3);
+      wait_commands();
+      void'(migrate(q, 9'd413));
+      wait_at_marker(q);
+      slot = model.slot_of(q);
+      slot_watch_queue = q;
+      tick(4);
+      release_marker(q);
+      tick(offset);
+      id = send(OP_SLOT_READ, 48'(slot), 0);
+      wait_sent();
+      read_cycle = beat_cycle;
+      wait_response(id, data);
+      wait_migration(q);
+      tick(4);
+      slot_open = data[47];
+      state     = int'(data[46:40]);
+      lead      = slot_resume_cycle - read_cycle;
+      $display("SLOT_READ of slot %0d accepted %0d cycles after the MARKER and %0d before the RESUME: open %0b state %0d",
+               slot, read_cycle - slot_marker_cycle, lead, slot_open, state);
+      if (lead > 0 && lead <= 5)
+        ahead++;
+      if (slot_open != (state != 0))
+        tb_fail($sformatf("SLOT_READ accepted %0d cycles before the RESUME of its slot: open %0b with state %0d",
+                          lead, slot_open, state));
+      else if (lead < 0 && slot_open)
+        tb_fail($sformatf("SLOT_READ accepted %0d cycles after the RESUME of its slot reports it open in state %0d",
+                          -lead, state));
+      else if (slot_open && (data[11:0] != q || data[24:16] != 9'd413))
+        tb_fail($sformatf("SLOT_DATA of open slot %0d names queue %03h node %0d, expected %03h node 413",
+                          slot, data[11:0], data[24:16], q));
+      if (data[37:32] != 6'(slot))
+        tb_fail($sformatf("SLOT_DATA names slot %0d, slot %0d was read", data[37:32], slot));
+    end
+    if (ahead == 0)
+      tb_fail("no SLOT_READ was accepted in the 5 cycles before a RESUME");
+    slot_watch_queue = '0;
+    settle();
   endtask
 
   // ==========================================================================
@@ -1545,6 +1674,14 @@ module qme_tb;
     churn_on = 1;
     tick(800);
 
+    // The pin falls a quarter period before a clk edge with every port busy
+    step("core reset a quarter period before a clk edge");
+    stop_churn();
+    core_reset(RESET_MIN_CYCLES, 1, 0.75);
+    rewrite_map();
+    churn_on = 1;
+    tick(800);
+
     // In scan mode the pin reset bypasses the synchronizer and must still
     // close every port at once. Scan mode ends while the pin is still low.
     step("core reset from the pin in scan mode");
@@ -1605,6 +1742,183 @@ module qme_tb;
       tick();
   endtask
 
+  // Two migrations wait at their markers with FROZEN reported and two cells
+  // held each, so every later enqueue of either queue is a journal record.
+  task automatic two_held_queues(logic [8:0] node_old, logic [8:0] node_new);
+    load_queues.delete();
+    for (int i = 0; i < 2; i++) begin
+      load_queues.push_back(fresh_queue());
+      add_queue(load_queues[i], node_old, 4);
+    end
+    wait_commands();
+    qm.node_stalled[node_old] = 1;
+    qm.hold_new_markers = 1;
+    qm.deq_percent = 100;
+    foreach (load_queues[i])
+      void'(migrate(load_queues[i], node_new));
+    foreach (load_queues[i])
+      wait_at_marker(load_queues[i]);
+    qm.enqueue_clear();
+    qm.enq_percent = 0;
+    for (int i = 0; i < 2; i++) begin
+      enqueue_both(load_queues[0], load_queues[1]);
+      tick();
+    end
+    tick(20);
+  endtask
+
+  function automatic void enqueue_both(logic [11:0] lane0, logic [11:0] lane1);
+    qm.enq_force_valid[0] = 1;
+    qm.enq_force_queue[0] = lane0;
+    qm.enq_force_valid[1] = 1;
+    qm.enq_force_queue[1] = lane1;
+  endfunction
+
+  // ==========================================================================
+  // Link ports at two records a cycle
+  // ==========================================================================
+  // While records wait, every ready port must be offered a write, so the
+  // backlog grows only by the ready-low port-cycles. The records on their way
+  // from the verdict to the ports are below the threshold.
+  localparam int OFFER_BACKLOG = 64;
+
+  bit           offer_watch;
+  int           offer_low;
+  int           offer_ready;
+  int           offer_taken;
+  int           offer_missed;
+  int           backlog_peak;
+
+  always @(posedge clk)
+    if (offer_watch) begin
+      offer_low += 2 - $countones(lnk_ready);
+      if (model.links_owed() > backlog_peak)
+        backlog_peak = model.links_owed();
+      if (model.links_owed() >= OFFER_BACKLOG)
+        for (int p = 0; p < 2; p++)
+          if (lnk_ready[p]) begin
+            offer_ready++;
+            if (lnk_valid[p])
+              offer_taken++;
+            else
+              offer_missed++;
+          end
+    end
+
+  function automatic void offer_start();
+    offer_low    = 0;
+    offer_ready  = 0;
+    offer_taken  = 0;
+    offer_missed = 0;
+    backlog_peak = 0;
+    offer_watch  = 1;
+  endfunction
+
+  task automatic offer_end(string pattern);
+    int waited;
+    waited = 0;
+    while (model.links_owed() >= OFFER_BACKLOG && waited < 4000) begin
+      tick();
+      waited++;
+    end
+    offer_watch = 0;
+    $display("links, %s: %0d ready-low port-cycles, %0d ready port-cycles with records waiting, %0d writes accepted, backlog up to %0d",
+             pattern, offer_low, offer_ready, offer_taken, backlog_peak);
+    if (offer_missed > 0)
+      tb_fail($sformatf("links, %s: %0d of %0d ready port-cycles with records waiting had no write",
+                        pattern, offer_missed, offer_ready));
+    if (backlog_peak > offer_low + OFFER_BACKLOG)
+      tb_fail($sformatf("links, %s: backlog reached %0d link writes after %0d ready-low port-cycles",
+                        pattern, backlog_peak, offer_low));
+  endtask
+
+  task automatic link_stream_periodic();
+    restart("two records a cycle, link port 0 low every third cycle");
+    two_held_queues(9'd80, 9'd81);
+    for (int i = 0; i < 1400; i++)
+      link_script(1, (i % 3 == 0) ? 2'b10 : 2'b11);
+    offer_start();
+    for (int i = 0; i < 1400; i++) begin
+      enqueue_both(load_queues[0], load_queues[1]);
+      tick();
+    end
+    offer_end("port 0 low every third cycle");
+    settle();
+  endtask
+
+  // Each port is low in 20% of cycles at random, up to 950 port-cycles.
+  task automatic link_stream_random();
+    restart("two records a cycle, each link port ready in 80% of cycles");
+    two_held_queues(9'd82, 9'd83);
+    qm.lnk_budget        = LINK_STALL_BUDGET - 10;
+    qm.lnk_stall_percent = 20;
+    offer_start();
+    for (int i = 0; i < 6000 && link_low_interval < qm.lnk_budget - 2; i++) begin
+      enqueue_both(load_queues[0], load_queues[1]);
+      tick();
+    end
+    qm.lnk_stall_percent = 0;
+    offer_end("each port ready in 80% of cycles");
+    settle();
+  endtask
+
+  // Beyond the budget the journal fills and redirected cells are lost. The
+  // enqueues stop while it is still full, so the last held cells of both
+  // queues are lost, and each HANDOFF must name the last held cell that was
+  // kept. The new node stays stalled until every list has been walked.
+  task automatic link_overflow_hold_tail();
+    logic [63:0] data;
+    logic [11:0] q [2];
+    int          waited;
+    bit          intact;
+    restart("journal overflow with the last held cells lost");
+    link_over_budget = 1;
+    model.errors_allowed     = 1;
+    model.silent_link_errors = 1;
+    model.links_lossy        = 1;
+    two_held_queues(9'd84, 9'd85);
+    q[0] = load_queues[0];
+    q[1] = load_queues[1];
+    qm.node_stalled[85] = 1;
+    link_script(700, 2'b00);
+    for (int i = 0; i < 640; i++) begin
+      enqueue_both(q[0], q[i % 2]);
+      tick();
+    end
+    tick(10);
+
+    // markers, then enqueues linked at each hold tail
+    release_marker(q[0], 0);
+    release_marker(q[1], 1);
+    waited = 0;
+    while ((model.q_redirect[q[0]] >= 0 || model.q_redirect[q[1]] >= 0) && waited < 100) begin
+      tick();
+      waited++;
+    end
+    for (int i = 0; i < 16; i++) begin
+      enqueue_both(q[0], q[1]);
+      tick();
+    end
+    wait_script();
+    wait_migration(q[0]);
+    wait_migration(q[1]);
+    tick(20);
+
+    model.flags_expected[FL_OVERFLOW] = 1;
+    read_status(-1, -1, data);
+    expect_error_packet(MEM_JOURNAL, ERR_OVERFLOW, 0);
+    if (model.lost_cells.size() == 0)
+      tb_fail("journal overflow: no held cell was lost, the stall did not fill the journal");
+    foreach (model.lost_cells[i])
+      qm.forget_cell(model.lost_cells[i]);
+    intact = qm.list_intact(q[0]);
+    intact = qm.list_intact(q[1]) && intact;
+    execute(OP_CLEAR_ERRORS, 48'h0, data, 1, ST_OK);
+    link_over_budget = 0;
+    if (intact)
+      settle();
+  endtask
+
   task automatic test_links();
     logic [63:0] data;
     int          waited;
@@ -1640,6 +1954,10 @@ module qme_tb;
     if (link_low_worst < LINK_STALL_BUDGET)
       tb_fail($sformatf("one-port stall used %0d port-cycles of the budget, planned %0d",
                         link_low_worst, LINK_STALL_BUDGET));
+
+    link_stream_periodic();
+    link_overflow_hold_tail();
+    link_stream_random();
 
     // Beyond the budget the journal overflows, the flag sticks and an ERROR
     // packet is sent. Every slot is open, and lane 0 names slots 0 to 15 and
@@ -2222,16 +2540,38 @@ module qme_tb;
     tb_fail("BIST never reported done");
   endtask
 
-  // Starts BIST with the engine idle and checks that the ports stay closed for the whole March.
-  task automatic bist_run(logic [8:0] mask, output logic [127:0] status);
+  longint       update_dr_cycle;
+  longint       lookup_cycle;
+  longint       bist_update_cycle;
+
+  always @(update_dr)
+    update_dr_cycle = longint'(cycle);
+
+  always @(posedge clk)
+    if (map_req_valid && map_req_ready)
+      lookup_cycle = longint'(cycle);
+
+  // Starts BIST with the engine idle and checks that the ports stay closed
+  // for the whole March. With lookups set, the lookup driver keeps going
+  // through the Update-DR until BIST has closed the port.
+  task automatic bist_run(logic [8:0] mask, output logic [127:0] status, input bit lookups = 0);
     int waited;
     stop_churn();
     qm.enq_percent = 0;
-    lookup_percent = 0;
+    if (!lookups)
+      lookup_percent = 0;
     tap_logic_reset();
     tap_write_ctrl(1, mask);
+    bist_update_cycle = update_dr_cycle;
     model.bist_lanes = 1;
     tick(8);
+    lookup_percent = 0;
+    if (lookups) begin
+      $display("last lookup accepted %0d cycles after the Update-DR that set run",
+               lookup_cycle - bist_update_cycle);
+      if (lookup_cycle < bist_update_cycle)
+        tb_fail("no lookup was accepted between the Update-DR that set run and the BIST start");
+    end
     bist_ports_closed = 1;
     tick(BIST_BUSY_CYCLES - 20);
     bist_ports_closed = 0;
@@ -2368,6 +2708,18 @@ module qme_tb;
     rewrite_map();
     traffic_after_bist();
 
+    // Lookups accepted just ahead of the start complete before the collars
+    // take the macros. The entries were initialised and never written.
+    step("lookups in every cycle up to the BIST start");
+    lookup_list.delete();
+    for (int i = 0; i < 6; i++)
+      lookup_list.push_back(fresh_queue());
+    lookup_migrating_percent = 0;
+    lookup_percent = 100;
+    bist_run(9'h1FF, status, 1);
+    check_bist(status, 9'h1FF, -1, 0);
+    rewrite_map();
+
     // a lane event during BIST gets no redirect and sets the BIST lane flag
     step("lane event during BIST");
     tap_write_ctrl(1, 9'h1FF);
@@ -2464,6 +2816,52 @@ module qme_tb;
     tap_write_ctrl(0, 9'h1FF);
     rewrite_map();
     traffic_after_bist();
+    settle();
+    bist_purged();
+  endtask
+
+  // PURGED reported while BIST runs still ends the wait that follows a core
+  // reset, and no second PURGE is sent after the run.
+  longint       purged_cycle;
+
+  always @(posedge clk)
+    for (int l = 2; l < 4; l++)
+      if (ev_valid[l] && ev_kind[4*l +: 4] == EV_PURGED)
+        purged_cycle = longint'(cycle);
+
+  task automatic bist_purged();
+    logic [127:0] status;
+    logic [63:0]  data;
+    logic [11:0]  q;
+    int           waited;
+    restart("PURGED reported while BIST runs");
+    qm.report_delay_min = 1000;
+    qm.report_delay_max = 1000;
+    core_reset(RESET_MIN_CYCLES, 0);
+    waited = 0;
+    while (!model.purge_seen && waited < 2000) begin
+      tick();
+      waited++;
+    end
+    if (!model.purge_seen)
+      tb_fail("no PURGE after the core reset");
+    bist_run(9'h1FF, status);
+    check_bist(status, 9'h1FF, -1, 0);
+    qm.report_delay_min = 0;
+    qm.report_delay_max = 3;
+    $display("PURGED reported %0d cycles after the Update-DR that set run", purged_cycle - bist_update_cycle);
+    if (purged_cycle < bist_update_cycle + 10 || purged_cycle > bist_update_cycle + BIST_BUSY_CYCLES)
+      tb_fail("PURGED was not reported while BIST ran");
+
+    wait_ready();
+    q = fresh_queue();
+    add_queue(q, 9'd260, 4);
+    wait_commands();
+    read_status(0, 0, data);
+    qm.deq_percent = 100;
+    void'(migrate(q, 9'd261));
+    wait_migration(q);
+    execute(OP_CLEAR_ERRORS, 48'h0, data, 1, ST_OK);
     settle();
   endtask
 
@@ -2576,6 +2974,11 @@ module qme_tb;
     first_held_aligned       = 0;
     measuring    = 0;
     bist_ports_closed = 0;
+    beat_cycle        = 0;
+    offer_watch       = 0;
+    slot_watch_queue  = '0;
+    lookup_cycle      = 0;
+    purged_cycle      = 0;
     lane_events_accepted = 0;
     measure_cycles = 0;
     open_slot_sum  = 0;
