@@ -9,7 +9,7 @@ module reset_sync (
   output logic core_rst_n
 );
 
-  // Asserted at once, released on the second clk edge after rst_n rises
+  // Released on the second clk edge after rst_n rises
   logic capture;
   logic stable;
 
@@ -23,7 +23,16 @@ module reset_sync (
     end
   end
 
+  // The engine flops reset synchronously, so the assertion must reach them on
+  // a clk edge as well. Without this stage a fall of rst_n close to an edge
+  // would clear some bits of a port register and not others.
+  logic engine_rst_n;
+
+  always_ff @(posedge clk) begin
+    engine_rst_n <= stable;
+  end
+
   // Scan test drives the reset straight from the pin
-  assign core_rst_n = scan_mode ? rst_n : stable;
+  assign core_rst_n = scan_mode ? rst_n : engine_rst_n;
 
 endmodule

@@ -89,7 +89,7 @@ scheme = "reset"
 from   = ["rst_n"]
 to     = ["u_reset_sync.capture", "u_reset_sync.stable"]
 modes  = ["func", "bist"]
-reason = "asynchronous reset pin, asserted at once and released through reset_sync"
+reason = "asynchronous reset pin into the two synchronizer stages of reset_sync, whose third stage asserts and releases the engine reset on clk edges"
 
 [[crossing]]
 scheme = "qualified"
