@@ -132,13 +132,14 @@ module drain_unit
   // Purge
   // --------------------------------------------------------------------------
   // Events of migrations open at a core reset can still arrive until PURGED.
-  // They are ignored and not counted.
+  // They are ignored and not counted. PURGED is taken during BIST as well,
+  // because a run can start right after PURGE is sent and is not sent again.
   logic                 purge_wait_q;
   logic                 purge_open_q;
   logic [DEQ_LANES-1:0] purged_take;
 
-  assign purged_take[0] = events_on & deq_purged[0] & purge_wait_q;
-  assign purged_take[1] = events_on & deq_purged[1] & purge_wait_q & ~deq_purged[0];
+  assign purged_take[0] = deq_purged[0] & purge_wait_q;
+  assign purged_take[1] = deq_purged[1] & purge_wait_q & ~deq_purged[0];
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
