@@ -439,7 +439,8 @@ module map_unit
   // Lookup pipeline
   // --------------------------------------------------------------------------
   // Accepted in cycle n, bank read in n+1, wrapper output in n+3, response
-  // on the pins in n+4. Lookups that overlap BIST answer with an error.
+  // on the pins in n+4. map_req_ready falls in the cycle after BIST starts,
+  // so the last lookup has read its bank before the collars take it.
   logic                   lookup_accept;
   logic [3:1]             stage_valid;
   logic [3:0]             stage1_select;
@@ -448,17 +449,14 @@ module map_unit
   logic [QUEUE_W-1:0]     stage1_queue;
   logic [QUEUE_W-1:0]     stage2_queue;
   logic [QUEUE_W-1:0]     stage3_queue;
-  logic [3:1]             stage_bist;
 
   assign lookup_accept = map_req_valid && map_req_ready;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       stage_valid <= '0;
-      stage_bist  <= '0;
     end else begin
       stage_valid <= {stage_valid[2:1], lookup_accept};
-      stage_bist  <= {stage_bist[2] || bist_active, stage_bist[1] || bist_active, bist_active};
     end
   end
 
@@ -479,7 +477,6 @@ module map_unit
   /* verilator lint_on UNUSEDSIGNAL */
   logic                   lookup_fixed;
   logic                   lookup_bad;
-  logic                   lookup_bist;
 
   always_comb begin
     lookup_code = '0;
@@ -495,8 +492,6 @@ module map_unit
     .uncorrectable (lookup_bad)
   );
 
-  assign lookup_bist = stage_bist[3] || bist_active;
-
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       map_rsp_valid        <= 1'b0;
@@ -509,9 +504,9 @@ module map_unit
       map_rsp_valid        <= stage_valid[3];
       map_rsp_node         <= lookup_data[8:0];
       map_rsp_migrating    <= lookup_data[9];
-      map_rsp_error        <= stage_valid[3] && (lookup_bad || lookup_bist);
-      lookup_corrected     <= stage_valid[3] && lookup_fixed && !lookup_bist;
-      lookup_uncorrectable <= stage_valid[3] && lookup_bad && !lookup_bist;
+      map_rsp_error        <= stage_valid[3] && lookup_bad;
+      lookup_corrected     <= stage_valid[3] && lookup_fixed;
+      lookup_uncorrectable <= stage_valid[3] && lookup_bad;
     end
   end
 
