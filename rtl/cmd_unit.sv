@@ -715,9 +715,10 @@ module cmd_unit
 
   assign flags = {2'b00, purge_pending, flag_bist_lane, flag_protocol, flag_fatal, flag_overflow, flag_uncorrectable};
 
-  // Open slots, counted over three stages
+  // Open slots, counted over two stages
+  // The count is ready three cycles after slot_busy, in time for a STATUS
+  // executed right after the MIGRATE that opened the slot.
   logic [7:0][3:0]        count_byte;
-  logic [1:0][5:0]        count_half;
   logic [7:0]             open_slots;
   logic                   slots_open;
 
@@ -737,9 +738,8 @@ module cmd_unit
   end
 
   always_ff @(posedge clk) begin
-    for (int h = 0; h < 2; h++)
-      count_half[h] <= 6'(count_byte[4*h]) + 6'(count_byte[4*h+1]) + 6'(count_byte[4*h+2]) + 6'(count_byte[4*h+3]);
-    open_slots <= 8'(count_half[0]) + 8'(count_half[1]);
+    open_slots <= 8'(count_byte[0]) + 8'(count_byte[1]) + 8'(count_byte[2]) + 8'(count_byte[3])
+                + 8'(count_byte[4]) + 8'(count_byte[5]) + 8'(count_byte[6]) + 8'(count_byte[7]);
     slots_open <= busy != '0;
   end
 
@@ -802,7 +802,7 @@ module cmd_unit
   assign slot_index    = command_operand[SLOT_INDEX_W-1:0];
 
   always_ff @(posedge clk) begin
-    slot_open      <= slot_in_range & busy[slot_index];
+    slot_open      <= slot_in_range & (slot_state[3*slot_index +: 3] != 3'd0);
     slot_condition <= slot_in_range ? slot_state[3*slot_index +: 3] : 3'd0;
   end
 
