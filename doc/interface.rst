@@ -224,7 +224,8 @@ cells in its lists and frozen queues. When the map and node tables have been
 initialised after a core reset, the engine sends PURGE once. The queue manager
 must then remove from its lists every marker cell that it inserted on a FREEZE notice, return every
 frozen queue to service at its old node, and report PURGED on a dequeue lane.
-Until PURGED is received, MIGRATE is refused with status NOT_READY.
+Until PURGED is received, MIGRATE is refused with status NOT_READY. PURGED
+is taken also while BIST runs.
 
 The queue manager repairs a frozen queue from its own pointers and the
 verdicts it received, and never follows a link that the engine wrote for a
@@ -336,7 +337,9 @@ Type      Packet            Payload bits 47:0
 0xEF      BAD_COMMAND       [55:48] the opcode received
 ========  ================  ===================================================================
 
-In SLOT_DATA, [47] open is 1 exactly while [46:40] is not free. SLOT_DATA of
+STATUS counts the slots open when it executes, so it includes the slot of
+every earlier MIGRATE answered OK that has not been released. In SLOT_DATA,
+[47] open is 1 exactly while [46:40] is not free, both taken in one cycle. SLOT_DATA of
 a free slot carries zero node and queue, and errors of its context row are
 not reported.
 
@@ -416,9 +419,12 @@ never meet on one address.
 8.1 Resets
 ----------
 
-``rst_n`` is asserted asynchronously and released through a two-stage
-synchroniser. It must stay low for at least 8 cycles of ``clk``. If it rises
-in cycle c, an event in cycle c+2 is the first to be accepted. The map and
+``rst_n`` is asynchronous at the pin. The engine's reset follows it on the
+first ``clk`` edge after the fall and clears the engine on the second, and a
+transfer completed on either edge is discarded. The release passes a
+two-stage synchroniser and that output stage. ``rst_n`` must stay low for at
+least 8 cycles of ``clk``. If it rises in cycle c, an event in cycle c+3 is
+the first to be accepted. The map and
 node tables are then initialised in at most 260 cycles, during which ``cfg_in_ready``
 and ``map_req_ready`` are 0, and PURGE follows.
 
@@ -434,6 +440,8 @@ last results (9.4).
 
 While BIST runs, ``cfg_in_ready`` and ``map_req_ready`` are 0, every ENQUEUE
 gets a verdict of no redirect, and each lane event sets the BIST lane flag.
+A PURGED is still taken (4.3). A lookup accepted before ``map_req_ready``
+falls is answered from the map as usual.
 BIST is refused while a slot is open or the engine is busy (9.3). After BIST, the map and node tables are
 initialised, the control plane must write the map again, and PURGE is not
 sent.

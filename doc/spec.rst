@@ -199,7 +199,9 @@ slot reopened after the reset would hand out a marker cell that is still
 linked into another queue, and one link word would sit in two lists. The
 engine therefore sends PURGE once after the initialisation that follows a
 core reset, and refuses MIGRATE with NOT_READY until PURGED arrives. PURGE is
-not sent after a BIST run, because BIST runs only with every slot free.
+not sent after a BIST run, because BIST runs only with every slot free. A
+run can start while PURGED is still outstanding, so PURGED is taken while
+BIST runs as well.
 
 Between the reset and PURGED the engine answers every enqueue with no
 redirect, including enqueues of queues that the queue manager still holds
@@ -688,7 +690,8 @@ journal row uncorrectable   the journal stops, every release stops              
 journal overflow            the redirected cell that does not fit is lost                flag 1, ERROR
 unexpected lane event       ignored. FROZEN, FROZEN_EMPTY and MARKER are not counted     counter, flag 3
                             while PURGED is outstanding
-lane event during BIST      ignored, ENQUEUE answered with no redirect                   flag 4
+lane event during BIST      ignored, ENQUEUE answered with no redirect. PURGED is        flag 4
+                            taken
 ==========================  ===========================================================  ===========================
 
 A journal row with an uncorrectable error has lost its slot numbers, so the
@@ -708,15 +711,16 @@ placement and are balanced to within 1% of their length. A ``DLLx1`` lockup
 latch is inserted wherever a chain passes from flops of the ``clk`` tree to
 the TAP data registers behind ``clock_mux``. In scan mode ``clock_mux`` clocks
 those registers from ``clk``, so every chain shifts on the core clock pin at
-100 MHz. The RTL instantiates ``ICGx1`` behind ``clock_gate``, with the SE pin on
-``scan_en``, and the flow uses ``ICGx2`` and larger.
+100 MHz. The RTL instantiates ``ICGx1`` behind ``clock_gate``, with the SE
+pin on ``scan_en``, and the flow uses ``ICGx2`` and larger.
 
-The flops that stay out of the chains are the following, 29 in all.
+The flops that stay out of the chains are the following, 30 in all.
 
 ==================================  =====  ==========================================================
 Flops                               Count  Reason
 ==================================  =====  ==========================================================
-``reset_sync`` stages               2      asynchronous reset, and scan mode bypasses them
+``reset_sync`` stages               3      scan mode bypasses them, and two have an asynchronous
+                                           reset
 ``sync_2ff`` stages (run, done)     4      synchronizer stages, which must not be loaded by shift
 TAP controller state                4      asynchronous ``jtag_trst_n`` reset, held in reset in shift
 TAP instruction register            8      asynchronous ``jtag_trst_n`` reset (shift and update
@@ -756,6 +760,8 @@ State    Function
 IDLE     waits for a synchronized rising edge of run
 LEAD     ``bist_active`` is 1 and the engine's macro accesses in flight
          complete. The engine issues no macro access from the 5th cycle.
+         A lookup accepted before ``map_req_ready`` falls reads its bank
+         before the collars take it and is answered as usual.
 MARCH    March C- on every macro
 DRAIN    the collars stay active until the last compare is recorded
 TAIL     the collars hand the macros back before ``bist_active`` falls
@@ -863,9 +869,18 @@ No port accepts a transfer while the logic behind it is in reset or
 initialising. ``cfg_in_ready`` and ``map_req_ready`` are 0, ``rdr_valid``,
 ``lnk_valid`` and ``cfg_out_valid`` are 0, and lane events are ignored.
 
-The minimum reset lengths are derived as follows. ``rst_n`` asserts
-``core_rst_n`` at once through ``reset_sync`` and releases it on the second
-``clk`` edge after the pin rises. Every engine flop is a scan flop with a
+``rst_n`` clears the two synchronizer stages of ``reset_sync`` at once. A
+third stage, without the asynchronous clear, passes them to ``core_rst_n`` on
+the next ``clk`` edge, so every engine flop sees the reset fall on one
+``clk`` edge, on a timed path, and no port register is left partly cleared.
+The engine is cleared on the second ``clk`` edge after ``rst_n`` falls, and
+its ports go from their last word to idle on that edge. A transfer completed
+on either of these two edges is discarded by the reset, as is every transfer
+in flight.
+
+The minimum reset lengths are derived as follows. ``core_rst_n`` falls on
+the first ``clk`` edge after ``rst_n`` falls and rises on the third edge
+after the pin rises. Every engine flop is a scan flop with a
 synchronous reset and needs one ``clk`` edge with ``core_rst_n`` low. The
 longest chain that the reset must clear in the ``clk`` domain is two edges.
 At the first edge the collars drop their active bit and the engine's macro
@@ -877,8 +892,9 @@ because their slot states are cleared. ``reset_sync`` holds ``core_rst_n``
 low for two edges after the pin rises, so the logic is cleared by any pulse
 that resets the ``reset_sync`` flops. The minimum is set at 8 ``clk``
 cycles, four times the two edges, to allow for the pin's asynchronous timing
-against the clock tree and for the skew between the reset and clock trees.
-If ``rst_n`` rises in cycle c, the first event accepted is in cycle c+2.
+against the clock tree, for the skew between the reset and clock trees, and
+for the edge that the third stage adds at each end.
+If ``rst_n`` rises in cycle c, the first event accepted is in cycle c+3.
 
 A core reset clears the BIST done flag in the ``clk`` domain, but its copy
 in the ``tck`` domain falls only two to three TCK cycles later. The results
