@@ -58,6 +58,8 @@ module freeze_unit
   output logic [ENQ_LANES-1:0]                   record_valid,
   output logic [ENQ_LANES-1:0][SLOT_W-1:0]       record_slot,
   output logic [ENQ_LANES-1:0][CELL_W-1:0]       record_cell,
+  output logic                                   record_lost,
+  input  logic                                   journal_room,
 
   // verdict port
   output logic [ENQ_LANES-1:0]                   rdr_valid,
@@ -356,7 +358,9 @@ module freeze_unit
   // Holding chains
   // ==========================================================================
   // The first held cell of a slot is kept here and linked by the splice
-  // write. Every later held cell becomes a journal record.
+  // write. Every later held cell becomes a journal record. When the journal
+  // has no room, the records of the word are lost here, so that the hold
+  // tail and the link counts follow only the cells that stay in the chain.
   logic [ENQ_LANES-1:0] record_next_valid;
 
   assign chain_redirected = r3_redirected[0] | r3_redirected[1];
@@ -365,13 +369,21 @@ module freeze_unit
   assign chain_cell       = r3_cell;
 
   logic [ENQ_LANES-1:0][SLOTS-1:0] journaled;
+  logic [ENQ_LANES-1:0][SLOTS-1:0] recorded;
+  logic [ENQ_LANES-1:0][SLOTS-1:0] chained;
 
   assign journaled[0] = r3_redirected[0] & held_q;
   assign journaled[1] = r3_redirected[1] & (held_q | r3_redirected[0]);
 
+  // cells that stay in the chain
+  for (genvar l = 0; l < ENQ_LANES; l++) begin : g_chained
+    assign recorded[l] = journaled[l] & {SLOTS{journal_room}};
+    assign chained[l]  = chain_first[l] | recorded[l];
+  end
+
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      chain_records[s] = {journaled[0][s] & journaled[1][s], journaled[0][s] ^ journaled[1][s]};
+      chain_records[s] = {recorded[0][s] & recorded[1][s], recorded[0][s] ^ recorded[1][s]};
     end
   end
 
@@ -382,9 +394,11 @@ module freeze_unit
     if (!core_rst_n) begin
       held_q       <= '0;
       record_valid <= '0;
+      record_lost  <= 1'b0;
     end else begin
       held_q       <= (held_q | chain_redirected) & ~open_now;
-      record_valid <= record_next_valid;
+      record_valid <= record_next_valid & {ENQ_LANES{journal_room}};
+      record_lost  <= (|record_next_valid) & ~journal_room;
     end
   end
 
@@ -410,7 +424,7 @@ module freeze_unit
     logic [CELL_W-1:0] first_reg;
     logic [CELL_W-1:0] tail_reg;
 
-    assign tail_load = chain_redirected[s];
+    assign tail_load = chained[0][s] | chained[1][s];
 
     clock_gate u_cg_open (
       .clk       (clk),
@@ -447,7 +461,7 @@ module freeze_unit
     end
 
     always_ff @(posedge tail_clk) begin
-      if (r3_redirected[1][s]) begin
+      if (chained[1][s]) begin
         tail_reg <= r3_cell[1];
       end else begin
         tail_reg <= r3_cell[0];

@@ -260,6 +260,8 @@ module qme
   logic [ENQ_LANES-1:0]                            record_valid;
   logic [ENQ_LANES-1:0][SLOT_W-1:0]                record_slot;
   logic [ENQ_LANES-1:0][CELL_W-1:0]                record_cell;
+  logic                                            record_lost;
+  logic                                            journal_room;
 
   logic [SLOTS-1:0]                                frozen_accept;
   logic [DEQ_LANES-1:0][SLOTS-1:0]                 handoff_trigger;
@@ -364,6 +366,8 @@ module qme
     .record_valid       (record_valid),
     .record_slot        (record_slot),
     .record_cell        (record_cell),
+    .record_lost        (record_lost),
+    .journal_room       (journal_room),
     .rdr_valid          (rdr_valid),
     .rdr_redirect       (rdr_redirect),
     .rdr_slot           (rdr_slot),
@@ -438,6 +442,8 @@ module qme
     .record_valid        (record_valid),
     .record_slot         (record_slot),
     .record_cell         (record_cell),
+    .record_lost         (record_lost),
+    .journal_room        (journal_room),
     .chain_first         (chain_first),
     .chain_cell          (chain_cell),
     .chain_records       (chain_records),

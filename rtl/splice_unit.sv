@@ -15,6 +15,8 @@ module splice_unit
   input  logic [ENQ_LANES-1:0]                         record_valid,
   input  logic [ENQ_LANES-1:0][SLOT_W-1:0]             record_slot,
   input  logic [ENQ_LANES-1:0][CELL_W-1:0]             record_cell,
+  input  logic                                         record_lost,
+  output logic                                         journal_room,
 
   // holding chains and frozen tails
   input  logic [ENQ_LANES-1:0][SLOTS-1:0]              chain_first,
@@ -133,6 +135,7 @@ module splice_unit
   logic [STORED_W-1:0] stage_row_q;
   logic [ROW_W-1:0]    stage_row;
   logic [ADDR_W:0]     pairs_q;
+  logic [ADDR_W:0]     pairs_next;
   logic [ADDR_W-1:0]   write_ptr_q;
   logic [ADDR_W-1:0]   read_ptr_q;
   logic [ADDR_W-1:0]   land_ptr_q;
@@ -141,7 +144,6 @@ module splice_unit
   logic                room;
   logic                bypass;
   logic                pair_write;
-  logic                overflow;
   logic                pair_read;
   logic                landing;
 
@@ -152,9 +154,23 @@ module splice_unit
 
   always_comb begin
     bypass     = ~stopped_q & (pairs_q == '0) & (read_pipe_q == '0) & room & (stage_valid_q | in_valid);
-    pair_write = ~bypass & stage_valid_q & in_valid & (pairs_q != (ADDR_W+1)'(JOURNAL_DEPTH));
-    overflow   = ~bypass & stage_valid_q & in_valid & (pairs_q == (ADDR_W+1)'(JOURNAL_DEPTH));
+    pair_write = ~bypass & stage_valid_q & in_valid;
     pair_read  = ~stopped_q & ~pair_write & (pairs_q != '0) & room;
+  end
+
+  assign pairs_next = pairs_q + (ADDR_W+1)'(pair_write) - (ADDR_W+1)'(pair_read);
+
+  // The macros and the staging register hold 2 x JOURNAL_DEPTH + 1 rows and
+  // gain at most one row a cycle. Room means that two places are free, one
+  // for the row entering in this cycle and one for the row that the freeze
+  // stage decides in it. The freeze stage drops the records of a row when
+  // there is no room, so every row that reaches the journal fits.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      journal_room <= 1'b1;
+    end else begin
+      journal_room <= (pairs_next != (ADDR_W+1)'(JOURNAL_DEPTH));
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -171,7 +187,7 @@ module splice_unit
       end else if (in_valid & ~stage_valid_q) begin
         stage_valid_q <= 1'b1;
       end
-      pairs_q     <= pairs_q + (ADDR_W+1)'(pair_write) - (ADDR_W+1)'(pair_read);
+      pairs_q     <= pairs_next;
       write_ptr_q <= write_ptr_q + ADDR_W'(pair_write);
       read_ptr_q  <= read_ptr_q + ADDR_W'(pair_read);
       land_ptr_q  <= land_ptr_q + ADDR_W'(landing);
@@ -324,7 +340,7 @@ module splice_unit
       stopped_q         <= stopped_q | fatal_now;
       journal_fatal     <= fatal_now;
       journal_corrected <= read_pipe_q[3] & land_fixed_q & ~stopped_q;
-      journal_overflow  <= overflow;
+      journal_overflow  <= record_lost & ~stopped_q;
     end
   end
 
@@ -745,35 +761,30 @@ module splice_unit
   // Link counts
   // ==========================================================================
   // Each slot counts the link writes it still owes: journal records and its
-  // splice write, less the writes accepted on the ports and records lost to
-  // an overflow. The change of each cycle is registered first and added in
-  // the next, so a slot is idle only when both are 0.
+  // splice write, less the writes accepted on the ports. A record lost to an
+  // overflow is never counted. The change of each cycle is registered first
+  // and added in the next, so a slot is idle only when both are 0.
   logic [SLOTS-1:0][LINK_COUNT_W-1:0] count_q;
   logic [SLOTS-1:0][2:0]               change_q;
   logic [LINK_PORTS-1:0]               accept_now;
   logic [LINK_PORTS-1:0][SLOTS-1:0]    paid_port;
-  logic [LINK_PORTS-1:0][SLOTS-1:0]    paid_drop;
   logic [SLOTS-1:0][LINK_COUNT_W-1:0] change_wide;
   logic [SLOTS-1:0][2:0]               owed;
   logic [SLOTS-1:0][2:0]               paid;
 
   assign accept_now = port_valid_q & lnk_ready;
 
-  record_t [LINK_PORTS-1:0] in_record;
-
   always_comb begin
     for (int p = 0; p < LINK_PORTS; p++) begin
-      in_record[p] = row_record(in_row, p);
       paid_port[p] = {SLOTS{accept_now[p]}} & slot_decode(port_q[p].slot);
-      paid_drop[p] = {SLOTS{overflow & row_valid(in_row, p)}} & slot_decode(in_record[p].slot);
     end
     for (int s = 0; s < SLOTS; s++) begin
       owed[s] = 3'(chain_records[s]) + 3'(splice_start[s]);
-      paid[s] = 3'(paid_port[0][s]) + 3'(paid_port[1][s]) + 3'(paid_drop[0][s]) + 3'(paid_drop[1][s]);
+      paid[s] = 3'(paid_port[0][s]) + 3'(paid_port[1][s]);
     end
   end
 
-  // the change is signed, -4 to +3
+  // the change is signed, -2 to +3
   for (genvar s = 0; s < SLOTS; s++) begin : g_change
     assign change_wide[s] = {{(LINK_COUNT_W-3){change_q[s][2]}}, change_q[s]};
   end
