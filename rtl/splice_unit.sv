@@ -433,18 +433,22 @@ module splice_unit
   // ==========================================================================
   // Record links
   // ==========================================================================
-  // Two records at a time move from the output buffer to the process
+  // Up to two records a cycle move from the output buffer to the process
   // register, and from there, with the link address of their slot, to the
   // write queue. A record links its cell behind the slot's last linked cell.
   // The first held cell starts the chain and is linked by the splice write.
+  // When the write queue has room for one record only, the older record
+  // moves alone and the newer one takes its place, so that the write queue
+  // is refilled in every cycle and keeps a write for each port.
   logic [SLOTS-1:0][CELL_W-1:0] last_q;
   logic [WRITE_W:0]             write_count_q;
   logic [WRITE_W:0]             write_free;
   logic [1:0]                   process_valid_q;
   record_t [1:0]                process_q;
   logic [1:0]                   process_count;
-  logic                         process_move;
   logic [1:0]                   moved;
+  logic                         shift;
+  logic                         refill;
   record_t                      head0;
   record_t                      head1;
   logic [CELL_W-1:0]            last0;
@@ -457,13 +461,24 @@ module splice_unit
 
   assign write_free    = (WRITE_W+1)'(WRITE_DEPTH) - write_count_q;
   assign process_count = 2'(process_valid_q[0]) + 2'(process_valid_q[1]);
-  assign process_move  = ~stopped_q & (process_count != '0) & (write_free >= (WRITE_W+1)'(process_count));
-  assign moved         = process_move ? process_count : 2'd0;
+
+  always_comb begin
+    if (stopped_q) begin
+      moved = '0;
+    end else if (write_free >= (WRITE_W+1)'(process_count)) begin
+      moved = process_count;
+    end else begin
+      moved = 2'(write_free);
+    end
+  end
+
+  assign shift  = (process_count == 2'd2) & (moved == 2'd1);
+  assign refill = ~stopped_q & ((moved != '0) | (process_count == '0));
 
   always_comb begin
     take = '0;
-    if (~stopped_q & (process_move | (process_count == '0))) begin
-      if (out_count_q >= (OUT_W+1)'(2)) begin
+    if (refill) begin
+      if (~shift & (out_count_q >= (OUT_W+1)'(2))) begin
         take = 2'd2;
       end else if (out_count_q != '0) begin
         take = 2'd1;
@@ -474,15 +489,19 @@ module splice_unit
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       process_valid_q <= '0;
-    end else if (~stopped_q & (process_move | (process_count == '0))) begin
-      process_valid_q <= {take == 2'd2, take != '0};
+    end else if (refill) begin
+      process_valid_q <= shift ? {take != '0, 1'b1} : {take == 2'd2, take != '0};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (take != '0) begin
+    if (shift) begin
+      process_q[0] <= process_q[1];
+    end else if (take != '0) begin
       process_q[0] <= out_q[out_read_q];
-      process_q[1] <= out_q[out_read_q + OUT_W'(1)];
+    end
+    if (take != '0) begin
+      process_q[1] <= shift ? out_q[out_read_q] : out_q[out_read_q + OUT_W'(1)];
     end
   end
 
