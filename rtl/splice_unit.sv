@@ -135,13 +135,14 @@ module splice_unit
   logic [STORED_W-1:0] stage_row_q;
   logic [ROW_W-1:0]    stage_row;
   logic [ADDR_W:0]     pairs_q;
-  logic [ADDR_W:0]     pairs_next;
   logic [ADDR_W-1:0]   write_ptr_q;
   logic [ADDR_W-1:0]   read_ptr_q;
   logic [ADDR_W-1:0]   land_ptr_q;
   logic [3:0]          read_pipe_q;
   logic [OUT_W:0]      out_level_q;
+  logic [1:0]          take;
   logic                room;
+  logic                read_room;
   logic                bypass;
   logic                pair_write;
   logic                pair_read;
@@ -149,27 +150,34 @@ module splice_unit
 
   // The output buffer level counts its records plus four for every pair read
   // still in flight, so a read is only issued when its records will fit.
+  // For a pair read, whose records land four cycles later, two records
+  // taken in this cycle already count as gone. Without them a read could
+  // wait while the buffer held only what the ports use before the next read
+  // lands. The bypass keeps the plain test, which keeps the take off its
+  // longer path.
   assign room    = (out_level_q <= (OUT_W+1)'(OUT_DEPTH - 4));
   assign landing = read_pipe_q[2];
+
+  assign read_room = room | ((take == 2'd2) & (out_level_q <= (OUT_W+1)'(OUT_DEPTH - 2)));
 
   always_comb begin
     bypass     = ~stopped_q & (pairs_q == '0) & (read_pipe_q == '0) & room & (stage_valid_q | in_valid);
     pair_write = ~bypass & stage_valid_q & in_valid;
-    pair_read  = ~stopped_q & ~pair_write & (pairs_q != '0) & room;
+    pair_read  = ~stopped_q & ~pair_write & (pairs_q != '0) & read_room;
   end
-
-  assign pairs_next = pairs_q + (ADDR_W+1)'(pair_write) - (ADDR_W+1)'(pair_read);
 
   // The macros and the staging register hold 2 x JOURNAL_DEPTH + 1 rows and
   // gain at most one row a cycle. Room means that two places are free, one
   // for the row entering in this cycle and one for the row that the freeze
   // stage decides in it. The freeze stage drops the records of a row when
-  // there is no room, so every row that reaches the journal fits.
+  // there is no room, so every row that reaches the journal fits. The test
+  // is taken from pairs_q, so that the late pair_read enters it last.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       journal_room <= 1'b1;
     end else begin
-      journal_room <= (pairs_next != (ADDR_W+1)'(JOURNAL_DEPTH));
+      journal_room <= ~(((pairs_q == (ADDR_W+1)'(JOURNAL_DEPTH)) & ~pair_read)
+                      | ((pairs_q == (ADDR_W+1)'(JOURNAL_DEPTH - 1)) & pair_write));
     end
   end
 
@@ -187,7 +195,7 @@ module splice_unit
       end else if (in_valid & ~stage_valid_q) begin
         stage_valid_q <= 1'b1;
       end
-      pairs_q     <= pairs_next;
+      pairs_q     <= pairs_q + (ADDR_W+1)'(pair_write) - (ADDR_W+1)'(pair_read);
       write_ptr_q <= write_ptr_q + ADDR_W'(pair_write);
       read_ptr_q  <= read_ptr_q + ADDR_W'(pair_read);
       land_ptr_q  <= land_ptr_q + ADDR_W'(landing);
@@ -365,7 +373,6 @@ module splice_unit
   record_t [3:0]           push_record;
   logic [2:0]              push_count;
   logic [3:0][OUT_W-1:0]   push_place;
-  logic [1:0]              take;
 
   always_comb begin
     push_valid  = '0;
