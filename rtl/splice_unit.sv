@@ -15,6 +15,8 @@ module splice_unit
   input  logic [ENQ_LANES-1:0]                         record_valid,
   input  logic [ENQ_LANES-1:0][SLOT_W-1:0]             record_slot,
   input  logic [ENQ_LANES-1:0][CELL_W-1:0]             record_cell,
+  input  logic                                         record_lost,
+  output logic                                         journal_room,
 
   // holding chains and frozen tails
   input  logic [ENQ_LANES-1:0][SLOTS-1:0]              chain_first,
@@ -138,23 +140,45 @@ module splice_unit
   logic [ADDR_W-1:0]   land_ptr_q;
   logic [3:0]          read_pipe_q;
   logic [OUT_W:0]      out_level_q;
+  logic [1:0]          take;
   logic                room;
+  logic                read_room;
   logic                bypass;
   logic                pair_write;
-  logic                overflow;
   logic                pair_read;
   logic                landing;
 
   // The output buffer level counts its records plus four for every pair read
   // still in flight, so a read is only issued when its records will fit.
+  // For a pair read, whose records land four cycles later, two records
+  // taken in this cycle already count as gone. Without them a read could
+  // wait while the buffer held only what the ports use before the next read
+  // lands. The bypass keeps the plain test, which keeps the take off its
+  // longer path.
   assign room    = (out_level_q <= (OUT_W+1)'(OUT_DEPTH - 4));
   assign landing = read_pipe_q[2];
 
+  assign read_room = room | ((take == 2'd2) & (out_level_q <= (OUT_W+1)'(OUT_DEPTH - 2)));
+
   always_comb begin
     bypass     = ~stopped_q & (pairs_q == '0) & (read_pipe_q == '0) & room & (stage_valid_q | in_valid);
-    pair_write = ~bypass & stage_valid_q & in_valid & (pairs_q != (ADDR_W+1)'(JOURNAL_DEPTH));
-    overflow   = ~bypass & stage_valid_q & in_valid & (pairs_q == (ADDR_W+1)'(JOURNAL_DEPTH));
-    pair_read  = ~stopped_q & ~pair_write & (pairs_q != '0) & room;
+    pair_write = ~bypass & stage_valid_q & in_valid;
+    pair_read  = ~stopped_q & ~pair_write & (pairs_q != '0) & read_room;
+  end
+
+  // The macros and the staging register hold 2 x JOURNAL_DEPTH + 1 rows and
+  // gain at most one row a cycle. Room means that two places are free, one
+  // for the row entering in this cycle and one for the row that the freeze
+  // stage decides in it. The freeze stage drops the records of a row when
+  // there is no room, so every row that reaches the journal fits. The test
+  // is taken from pairs_q, so that the late pair_read enters it last.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      journal_room <= 1'b1;
+    end else begin
+      journal_room <= ~(((pairs_q == (ADDR_W+1)'(JOURNAL_DEPTH)) & ~pair_read)
+                      | ((pairs_q == (ADDR_W+1)'(JOURNAL_DEPTH - 1)) & pair_write));
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -324,7 +348,7 @@ module splice_unit
       stopped_q         <= stopped_q | fatal_now;
       journal_fatal     <= fatal_now;
       journal_corrected <= read_pipe_q[3] & land_fixed_q & ~stopped_q;
-      journal_overflow  <= overflow;
+      journal_overflow  <= record_lost & ~stopped_q;
     end
   end
 
@@ -349,7 +373,6 @@ module splice_unit
   record_t [3:0]           push_record;
   logic [2:0]              push_count;
   logic [3:0][OUT_W-1:0]   push_place;
-  logic [1:0]              take;
 
   always_comb begin
     push_valid  = '0;
@@ -417,18 +440,22 @@ module splice_unit
   // ==========================================================================
   // Record links
   // ==========================================================================
-  // Two records at a time move from the output buffer to the process
+  // Up to two records a cycle move from the output buffer to the process
   // register, and from there, with the link address of their slot, to the
   // write queue. A record links its cell behind the slot's last linked cell.
   // The first held cell starts the chain and is linked by the splice write.
+  // When the write queue has room for one record only, the older record
+  // moves alone and the newer one takes its place, so that the write queue
+  // is refilled in every cycle and keeps a write for each port.
   logic [SLOTS-1:0][CELL_W-1:0] last_q;
   logic [WRITE_W:0]             write_count_q;
   logic [WRITE_W:0]             write_free;
   logic [1:0]                   process_valid_q;
   record_t [1:0]                process_q;
   logic [1:0]                   process_count;
-  logic                         process_move;
   logic [1:0]                   moved;
+  logic                         shift;
+  logic                         refill;
   record_t                      head0;
   record_t                      head1;
   logic [CELL_W-1:0]            last0;
@@ -441,13 +468,24 @@ module splice_unit
 
   assign write_free    = (WRITE_W+1)'(WRITE_DEPTH) - write_count_q;
   assign process_count = 2'(process_valid_q[0]) + 2'(process_valid_q[1]);
-  assign process_move  = ~stopped_q & (process_count != '0) & (write_free >= (WRITE_W+1)'(process_count));
-  assign moved         = process_move ? process_count : 2'd0;
+
+  always_comb begin
+    if (stopped_q) begin
+      moved = '0;
+    end else if (write_free >= (WRITE_W+1)'(process_count)) begin
+      moved = process_count;
+    end else begin
+      moved = 2'(write_free);
+    end
+  end
+
+  assign shift  = (process_count == 2'd2) & (moved == 2'd1);
+  assign refill = ~stopped_q & ((moved != '0) | (process_count == '0));
 
   always_comb begin
     take = '0;
-    if (~stopped_q & (process_move | (process_count == '0))) begin
-      if (out_count_q >= (OUT_W+1)'(2)) begin
+    if (refill) begin
+      if (~shift & (out_count_q >= (OUT_W+1)'(2))) begin
         take = 2'd2;
       end else if (out_count_q != '0) begin
         take = 2'd1;
@@ -458,15 +496,19 @@ module splice_unit
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       process_valid_q <= '0;
-    end else if (~stopped_q & (process_move | (process_count == '0))) begin
-      process_valid_q <= {take == 2'd2, take != '0};
+    end else if (refill) begin
+      process_valid_q <= shift ? {take != '0, 1'b1} : {take == 2'd2, take != '0};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (take != '0) begin
+    if (shift) begin
+      process_q[0] <= process_q[1];
+    end else if (take != '0) begin
       process_q[0] <= out_q[out_read_q];
-      process_q[1] <= out_q[out_read_q + OUT_W'(1)];
+    end
+    if (take != '0) begin
+      process_q[1] <= shift ? out_q[out_read_q] : out_q[out_read_q + OUT_W'(1)];
     end
   end
 
@@ -745,35 +787,30 @@ module splice_unit
   // Link counts
   // ==========================================================================
   // Each slot counts the link writes it still owes: journal records and its
-  // splice write, less the writes accepted on the ports and records lost to
-  // an overflow. The change of each cycle is registered first and added in
-  // the next, so a slot is idle only when both are 0.
+  // splice write, less the writes accepted on the ports. A record lost to an
+  // overflow is never counted. The change of each cycle is registered first
+  // and added in the next, so a slot is idle only when both are 0.
   logic [SLOTS-1:0][LINK_COUNT_W-1:0] count_q;
   logic [SLOTS-1:0][2:0]               change_q;
   logic [LINK_PORTS-1:0]               accept_now;
   logic [LINK_PORTS-1:0][SLOTS-1:0]    paid_port;
-  logic [LINK_PORTS-1:0][SLOTS-1:0]    paid_drop;
   logic [SLOTS-1:0][LINK_COUNT_W-1:0] change_wide;
   logic [SLOTS-1:0][2:0]               owed;
   logic [SLOTS-1:0][2:0]               paid;
 
   assign accept_now = port_valid_q & lnk_ready;
 
-  record_t [LINK_PORTS-1:0] in_record;
-
   always_comb begin
     for (int p = 0; p < LINK_PORTS; p++) begin
-      in_record[p] = row_record(in_row, p);
       paid_port[p] = {SLOTS{accept_now[p]}} & slot_decode(port_q[p].slot);
-      paid_drop[p] = {SLOTS{overflow & row_valid(in_row, p)}} & slot_decode(in_record[p].slot);
     end
     for (int s = 0; s < SLOTS; s++) begin
       owed[s] = 3'(chain_records[s]) + 3'(splice_start[s]);
-      paid[s] = 3'(paid_port[0][s]) + 3'(paid_port[1][s]) + 3'(paid_drop[0][s]) + 3'(paid_drop[1][s]);
+      paid[s] = 3'(paid_port[0][s]) + 3'(paid_port[1][s]);
     end
   end
 
-  // the change is signed, -4 to +3
+  // the change is signed, -2 to +3
   for (genvar s = 0; s < SLOTS; s++) begin : g_change
     assign change_wide[s] = {{(LINK_COUNT_W-3){change_q[s][2]}}, change_q[s]};
   end
