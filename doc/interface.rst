@@ -260,10 +260,13 @@ in 7.1.
 The link-memory controller must keep ``lnk_ready`` low for at most 960
 port-cycles in total, counting both ports, over any interval in which at least
 one slot is open. The length of a single stall is not limited. The journal
-holds 1,024 records, which covers this total at two redirected enqueues a
-cycle with 64 records to spare for the pipeline. If the journal still fills,
-the redirected cell that does not fit is lost, the sticky journal overflow
-flag is set and an ERROR packet is sent. Lost cells that find an overflow
+holds 1,024 records and its output path 26 more, which covers this total at
+two redirected enqueues a cycle with about 48 records to spare for splice
+writes and the pipeline. If the journal still fills, the redirected cells of
+each cycle without room are lost, at most one row before the journal is
+full, the sticky journal overflow flag is set and an ERROR packet is sent.
+A lost cell is still answered with redirect, and HANDOFF names the last held
+cell that was kept, so every later cell of the queue stays on its list. Lost cells that find an overflow
 ERROR packet still waiting send no other.
 
 6 Configuration stream

@@ -397,7 +397,7 @@ registers, so a splice whose T is still unknown never blocks the journal.
 
 Each slot counts its link writes not yet accepted. The count rises by one
 for each record and each splice write, and falls by one for each accepted
-write and each record lost to overflow. The release of a slot waits until
+write. The release of a slot waits until
 its count is 0 and no increment is still in the freeze stage.
 
 The journal is a FIFO of 512 rows. A row holds the records of one cycle,
@@ -406,12 +406,24 @@ older row to ``u_mem_journal0`` and the newer to ``u_mem_journal1`` at one
 address, and are read in pairs, so a read and a write never meet in one
 cycle. A one-row staging register holds the unpaired row and is bypassed to
 the output buffer when the macros and the read pipeline are empty. Read rows
-feed an output buffer of 16 records, then a queue of 4 link writes and the
-two port registers. Rows are read in pairs only in cycles without a pair
+feed an output buffer of 16 records, a process register of two records, a
+queue of 4 link writes and the two port registers. Records move from the
+process register into the write queue as far as it has room, the older
+first, so each ready port is offered a write while records wait. Rows are read in pairs only in cycles without a pair
 write, so while a row arrives in every cycle the journal gives out about one
 row a cycle. That is two records a cycle when the rows are full. A backlog of
 one-record rows, with one new record in every cycle, gives about 1.1 link
 writes a cycle and so shrinks by about 0.1 record a cycle.
+
+The loss of a row is decided in the freeze stage. The splice unit registers
+a room flag while at least two of the 513 row places (both macros and the
+staging register) are free, one for the row entering the journal and one
+for the row being decided. Without room the freeze stage drops the records
+of that cycle. Their cells are still answered with redirect, but the hold
+tail and the link counts skip them, so the chain holds exactly the kept
+cells and HANDOFF names the last of them. The first held cell is never
+journaled and is always kept. A row can be lost at most one row before the
+journal is full.
 
 3.5 Open and release sequences
 ------------------------------
@@ -687,7 +699,8 @@ context uncorrectable       SLOT_READ and DONE carry zero fields except the slot
 
 journal row uncorrectable   the journal stops, every release stops                       counter, flags 0 and 2,
                                                                                          two-beat ERROR
-journal overflow            the redirected cell that does not fit is lost                flag 1, ERROR
+journal overflow            the redirected cells of a cycle without room are lost and    flag 1, ERROR
+                            skipped by the hold tail
 unexpected lane event       ignored. FROZEN, FROZEN_EMPTY and MARKER are not counted     counter, flag 3
                             while PURGED is outstanding
 lane event during BIST      ignored, ENQUEUE answered with no redirect. PURGED is        flag 4
@@ -1144,22 +1157,29 @@ freeze stage that forms the verdict.
 10.2 Journal depth
 ------------------
 
-The journal holds 512 rows, each with the one or two records of one cycle.
-A row enters in every cycle with a record, so rows enter at no more than one
-a cycle and records at no more than two. The ports drain two records a cycle
-while ``lnk_ready`` is high. The backlog therefore grows by one row in a
-cycle with both ports held low and by at most half a row in a cycle with one
-port low, when the rows are full. It does not grow in a cycle with one port
-low and one record, and it shrinks otherwise. The interface bounds the
-ready-low time at 960 port-cycles while a slot is open, which gives at most
-960 / 2 = 480 rows of backlog.
+The journal holds 512 rows, each with the one or two records of one cycle,
+and a staging row. A row enters in every cycle with a record, so rows enter
+at no more than one a cycle and records at no more than two. While rows
+arrive in every cycle the journal gives out about one row a cycle (section
+3.4), which keeps both ports busy when the rows are full. The backlog of
+full rows therefore grows by one record for each low port-cycle and by
+nothing else. The interface bounds the ready-low time at 960 port-cycles
+while a slot is open, which gives at most 960 records, 480 rows.
 
 A splice write takes a port-cycle ahead of the journal. Its cell entered no
-row, so over a migration it adds nothing to the backlog, but one splice
-write can wait for every slot, 32 at most, worth 16 rows at half a row each.
-The sum is 480 + 16 = 496 of the 512 rows. The 16 rows left, the output
-buffer (16 records), the write queue (4 writes) and the two port registers
-are the margin. At 64 slots the sum would be exactly 512 rows.
+row, but one splice write can wait for every slot, 32 at most, and about 10
+records are in flight between the freeze stage and the journal. The sum is
+about 1,002 records against the 1,050 that the path holds (1,024 in the
+macros, 2 in the staging register, 16 in the output buffer, 2 in the
+process register, 4 in the write queue and 2 in the port registers), which
+leaves about 48 records.
+
+With one record a cycle each row holds one record, and each splice write
+costs a whole row. The 960 port-cycles then give at most 480 rows and the
+splice writes 32, which is 512 rows against the 513 row places and 24
+buffered records, a margin of about 24 records. The journal gives out about
+one record a cycle then, so a ready port can go without a write while rows
+wait, but the backlog does not grow.
 
 10.3 Migration cycles
 ---------------------
