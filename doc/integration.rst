@@ -170,8 +170,9 @@ gives their minimum lengths, which the specification derives.
 ===============  ====================  ==============================================
 Reset            Minimum length        Note
 ===============  ====================  ==============================================
-``rst_n``        8 ``clk`` cycles      synchronized inside, the first event is taken
-                                       2 cycles after release
+``rst_n``        8 ``clk`` cycles      asserted on the first ``clk`` edge after the
+                                       fall and synchronized on release, the first
+                                       event is taken 3 cycles after release
 ``jtag_trst_n``  20 ns (one TCK)       asynchronous, released with TMS high
 ===============  ====================  ==============================================
 
