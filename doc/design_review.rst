@@ -15,8 +15,10 @@ plan. The plan was corrected where a fix is listed, and the specification
 carries the corrected design. Findings R1 to R15 come from the first review,
 grouped by ordinary operation, limits and mode changes, and budgets. Findings
 R16 to R20 come from a second reading of the corrected plan, R21 to R24
-from a reading of the signed-off layout of run r12, and R25 to R33 from a
-review of release 1.0 and of the clock tree that replaced its own.
+from a reading of the signed-off layout of run r12, R25 to R33 from a
+review of release 1.0 and of the clock tree that replaced its own, and R36
+to R41 from a check of release 1.1's RTL against the interface and the
+specification.
 
 Severity is high when the case loses or misorders cells, hangs the engine or
 misses an exit criterion, medium when it weakens a test or a margin, and low
@@ -258,4 +260,44 @@ R35   Map macros 2 and 3 shared a tap copy whose net  high    The feed and pin n
       against 31.2 ps estimated, and the macros were
       clocked 18 ps after the registers' mean at FF
       (r16).
+====  ==============================================  ======  ==============================================  ==================================
+
+8 Check of release 1.1 against the interface
+============================================
+
+The RTL of release 1.1 was worked through concrete cases against the
+interface and the specification. Each finding below was first shown by a
+testbench test that failed on that RTL and passes after the fix.
+
+====  ==============================================  ======  ==============================================  ==================================
+No.   Failing case                                    Sev.    Fix or reason for none                          Covered by
+====  ==============================================  ======  ==============================================  ==================================
+R36   Link ports lost drain cycles after short        high    Records move into the write queue as far as it  ``test=links``: write in every
+      stalls. With port 0 low every third cycle and           has room, and a pair read counts the records    ready port-cycle, periodic and
+      two redirected enqueues a cycle, 436 of 3,059           taken in its own cycle as gone.                 random stalls up to 950 low
+      ready port-cycles had no write, and the                                                                 port-cycles
+      journal overflowed after 523 of the 960 low
+      port-cycles that the interface allows.
+R37   After a journal overflow, HANDOFF could name a  high    The loss of a row is decided in the freeze      ``test=links``: the chain after an
+      lost cell as the hold tail, because the freeze          stage from a registered room flag, so the hold  overflow ends at the HANDOFF
+      unit took every redirected cell as the tail             tail and the link counts skip lost cells.       pointer and every later cell is
+      and the loss was decided a cycle later at the                                                           reachable
+      journal input. Every later cell of the queue
+      was then cut off.
+R38   A PURGED that arrived while BIST ran was        high    PURGED is taken while BIST runs.                ``test=bist``: PURGED inside the
+      dropped, and every MIGRATE was refused with                                                             run, MIGRATE answered OK after it
+      NOT_READY until the next core reset, when BIST
+      started right after PURGE.
+R39   The core reset was asserted asynchronously      high    A third ``reset_sync`` stage without the        ``test=resets``: reset a quarter
+      into synchronous-reset flops, so a fall of              asynchronous clear asserts the engine reset on  period before an edge, and the
+      ``rst_n`` near a ``clk`` edge could leave a             a ``clk`` edge.                                 port timing of reset in every run
+      port register partly cleared for one cycle.
+R40   Lookups accepted just before the BIST start     medium  The BIST mark of the lookup pipeline is         ``test=bist``: a lookup in every
+      were answered with ``map_rsp_error``, although          removed.                                        cycle up to the start
+      they read their bank before the collars take
+      it.
+R41   STATUS counted open slots four cycles behind    medium  The count takes one stage less, and open is     ``test=config``: STATUS after
+      the slot state, so a STATUS right after a               taken from the state in the same cycle.         MIGRATE, SLOT_READ around a RESUME
+      MIGRATE answered OK reported 0, and SLOT_DATA
+      took open and state a cycle apart.
 ====  ==============================================  ======  ==============================================  ==================================
