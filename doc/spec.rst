@@ -697,8 +697,8 @@ node word uncorrectable     increment or decrement skipped, NODE_READ answered  
                             UNCORRECTABLE, a migration proceeds
 context uncorrectable       SLOT_READ and DONE carry zero fields except the slot         counter, flag 0, ERROR
 
-journal row uncorrectable   the journal stops, every release stops                       counter, flags 0 and 2,
-                                                                                         two-beat ERROR
+journal row uncorrectable   the journal stops, every release stops, and cells lost       counter, flags 0 and 2,
+                            later are not reported as overflow                           two-beat ERROR
 journal overflow            the redirected cells of a cycle without room are lost and    flag 1, ERROR
                             skipped by the hold tail
 unexpected lane event       ignored. FROZEN, FROZEN_EMPTY and MARKER are not counted     counter, flag 3
