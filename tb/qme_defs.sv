@@ -18,6 +18,7 @@ package qme_defs;
   localparam int          LOOKUP_LATENCY    = 4;
   localparam int          HANDOFF_LATENCY   = 4;
   localparam int          INIT_CYCLES       = 260;
+  localparam int          INIT_ROW_CYCLES   = 256;      // one row of every bank a cycle
   localparam int          RESET_MIN_CYCLES  = 8;
   localparam int          RESET_FIRST_EVENT = 3;      // rst_n rising in cycle c, first event in c+3
   localparam int          RESET_QUIET_EDGES = 2;      // clk edges from the fall of rst_n to idle ports

@@ -488,6 +488,7 @@ module qme_tb;
   localparam int                   STATUS_LENGTH    = 83;
   localparam int                   BIST_BUSY_CYCLES = 2572;
   localparam int                   MARCH_CYCLES     = 2575;
+  localparam int                   BIST_SHUT_CYCLES = BIST_BUSY_CYCLES + INIT_ROW_CYCLES;
 
   task automatic tap_step(bit tms, bit tdi, output bit tdo);
     @(negedge jtag_tck);
@@ -2551,6 +2552,19 @@ module qme_tb;
     if (map_req_valid && map_req_ready)
       lookup_cycle = longint'(cycle);
 
+  // Last stretch of the lookup port at 0
+  longint       lookup_shut_cycle;
+  longint       lookup_shut_length;
+  bit           lookup_open;
+
+  always @(posedge clk) begin
+    if (map_req_ready === 1'b1 && !lookup_open)
+      lookup_shut_length = longint'(cycle) - lookup_shut_cycle;
+    if (map_req_ready !== 1'b1 && lookup_open)
+      lookup_shut_cycle = longint'(cycle);
+    lookup_open = map_req_ready === 1'b1;
+  end
+
   // Starts BIST with the engine idle and checks that the ports stay closed
   // for the whole March. With lookups set, the lookup driver keeps going
   // through the Update-DR until BIST has closed the port.
@@ -2584,6 +2598,14 @@ module qme_tb;
       tb_fail("ports not ready after BIST");
     else if (waited < INIT_CYCLES - 50)
       tb_fail($sformatf("ports ready %0d cycles after the March, initialisation takes %0d", waited, INIT_CYCLES));
+
+    // The port closes for the settling, March, drain and hand-back, and
+    // opens again once the tables have been written.
+    if (!lookup_open || lookup_shut_cycle < bist_update_cycle)
+      tb_fail("lookup port not closed and opened again by the BIST run");
+    else if (lookup_shut_length != longint'(BIST_SHUT_CYCLES))
+      tb_fail($sformatf("lookup port closed for %0d cycles by a BIST run, expected %0d",
+                        lookup_shut_length, BIST_SHUT_CYCLES));
     model.bist_lanes = 0;
     model.tables_initialised();
     wait_bist_done(status);
@@ -2978,6 +3000,9 @@ module qme_tb;
     offer_watch       = 0;
     slot_watch_queue  = '0;
     lookup_cycle      = 0;
+    lookup_shut_cycle  = 0;
+    lookup_shut_length = 0;
+    lookup_open        = 0;
     purged_cycle      = 0;
     lane_events_accepted = 0;
     measure_cycles = 0;
