@@ -633,8 +633,11 @@ hand-back of the macros                             2
 
 The engine behaves as described in 8.2 for 2,572 cycles, from the settling
 to the hand-back, and done rises about 2,575 ``clk`` cycles after the
-Update-DR, 2.6 us at 1.0 GHz. Done is seen in the ``tck``
-domain two to three TCK cycles later.
+Update-DR, 2.6 us at 1.0 GHz. Done is seen in the ``tck`` domain two to
+three TCK cycles later. In a run that is not stopped, ``map_req_ready`` is 0
+for exactly 2,828 ``clk`` cycles, the 2,572 cycles from the settling to the
+hand-back and the 256 cycles of the initialisation that follows them at
+once.
 
 9.6 BIST procedure
 ------------------
