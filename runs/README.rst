@@ -33,6 +33,7 @@ r16   ef8a876 (clean), 75a9123      ECO swaps     +19.1       0.00           +4.
 r17   026261c (clean)               5_2_route     stopped     out of memory  +14.1       0         32,202    not read
 r18   f8b47dc (clean), d0cdb94      ECO swaps     +21.3       0.00           +8.0        0         0         10,040
 r19   d0cdb94 (clean), release      ECO swaps     +21.3       0.00           +8.0        0         0         10,040
+r20   3120762 (clean), 2ad7896      sign-off      +23.0       0.00           +13.5       0         0         9,970
 ====  ============================  ============  ==========  =============  ==========  ========  ========  =============
 
 For r05 and r06 the figures are the flow's own after the clock tree and at
@@ -46,7 +47,8 @@ Records: ``r01-first-synthesis.rst``, ``r02-placed-trial.rst``,
 ``r11-first-full-rtl.rst``, ``r12-clean-build.rst``, ``r13-clean-rebuild.rst``,
 ``r14-release-rebuild.rst``, ``r15-clock-tree.rst``,
 ``r16-macro-hold.rst``, ``r17-out-of-memory.rst``,
-``r18-macro-clock-spacing.rst``, ``r19-release-1.1.rst``. For r08 and r09 the
+``r18-macro-clock-spacing.rst``, ``r19-release-1.1.rst``,
+``r20-engine-repair.rst``. For r08 and r09 the
 figures are the sign-off command's on the routed database (setup at SS, hold
 worst of SS and FF, cell area without macros). The outlines of the nine
 macros add 9,328.6 um2 to each area, as sign-off counts them. For r10 the
@@ -58,8 +60,10 @@ column is the detailed router's count in its stubborn-tiles iteration,
 where the run was stopped. For r12 the figures are the sign-off command's
 on the ECO variant, as for r08 and r09. For r13 the hold figure is the
 ECO's own before its routing stopped, and the DRC column is the main
-route's last count. For r14 to r16, r18 and r19 the figures are the sign-off
-command's on the ECO variant, with the cell area in um2 without macros. For
+route's last count. For r14 to r16 and r18 to r20 the figures are the sign-off
+command's on the ECO variant, with the cell area in um2 without macros.
+r20 ended SIGNOFF FAIL on clock slew, with its later steps resumed at
+2ad7896 in the same build. For
 r17 the hold figure is the flow's own at global route, and the DRC column
 is the detailed router's count after its first iteration, where the kernel
 stopped it.
