@@ -1089,29 +1089,33 @@ these steps, and the record of run r15 gives the trials that chose them.
 The chip places the block once per pipe and balances its own tree to the
 block's insertion delay at ``clk``. ``flow/clock_report.tcl`` measures it on
 the final database with the extracted wires, one corner per session and
-without derates. The table gives the figures of run r18, from the clock
+without derates. The table gives the figures of run r20, from the clock
 edge at the pin through the SDC's ``BUFx4`` driving cell.
 
 =======  ======  ===========================  ===========================  ============  ==============
 Clock    Corner  Registers min/mean/max (ps)  Macros min/mean/max (ps)     Skew (ps)     Port regs skew
 =======  ======  ===========================  ===========================  ============  ==============
-clk      SS      263.8 / 285.3 / 304.9        224.6 / 245.9 / 265.9        41.1          34.6
-clk      FF      153.1 / 167.6 / 197.0        136.1 / 151.9 / 165.7        44.0          41.0
-tck      SS      228.1 / 244.4 / 257.2                                     29.1          27.6
-tck      FF      135.5 / 145.6 / 152.4                                     16.8          16.1
+clk      SS      256.7 / 283.2 / 312.3        223.0 / 246.6 / 256.8        55.5          30.9
+clk      FF      147.2 / 167.0 / 197.3        133.7 / 151.7 / 159.0        50.1          39.8
+tck      SS      233.0 / 263.3 / 281.0                                     48.0          36.5
+tck      FF      133.5 / 157.8 / 170.7                                     37.2          31.0
 =======  ======  ===========================  ===========================  ============  ==============
 
-The ``clk`` tree is 4 to 7 cells deep and holds 666 buffers and no dummy
-load for 9,790 register and 9 macro clock pins, 192 of them below the
+The skew of run r20 is over the 50 ps above, at SS and at FF, while run r18
+kept 41.1 ps at SS with the same scripts, and a leaf buffer of that run
+gives 72.6 ps of clock slew at TT. Both are open items of the sign-off list.
+
+The ``clk`` tree is 4 to 7 cells deep and holds 665 buffers and no dummy
+load for 9,783 register and 9 macro clock pins, 192 of them below the
 clock gates, one to a gate. Release 1.0's tree builder gave the gates a tree
 of their own and each gate a small tree below it, with 1,038 buffers, 487
 dummy loads and 90.0 ps of skew at SS (run r14). The clock network takes
-5.3% of the power at SS and 6.1% at FF with every input toggling at 0.2 of
-the clock rate, against 7.0% and 8.0% in r14, and 6.37 of 75.41 mW at the
-bench workload in sign-off.
+5.2% of the power at SS and 5.9% at FF with every input toggling at 0.2 of
+the clock rate, against 7.0% and 8.0% in r14, and 6.34 of 75.40 mW at the
+bench workload in sign-off (run r20).
 
 Every macro is clocked ahead of the registers' mean at both corners, by
-18 to 59 ps at SS and 1 to 31 ps at FF. Map macros 2 and 3 are the latest,
+26 to 60 ps at SS and 8 to 33 ps at FF (run r20). Map macros 2 and 3 are the latest,
 because they share one tap copy whose net runs 119 um up the channel between
 them. At the minimum spacing that net took 18.3 fF of coupling from the
 channel's signal wires, which the tree stage's estimate does not see, and
