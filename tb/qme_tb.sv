@@ -1709,25 +1709,32 @@ module qme_tb;
   // Migrations opened first without enqueues push the loaded ones to higher slots.
   logic [11:0]  load_queues [$];
 
-  task automatic redirect_load_start(logic [8:0] node_old, logic [8:0] node_new, int quiet_slots = 0);
-    logic [11:0] q [$];
-    for (int i = 0; i < quiet_slots + 4; i++) begin
-      q.push_back(fresh_queue());
-      add_queue(q[i], node_old, 4);
+  // Migrations of new queues of four cells each wait at their markers
+  logic [11:0]  marker_queues [$];
+
+  task automatic open_at_markers(int count, logic [8:0] node_old, logic [8:0] node_new);
+    marker_queues.delete();
+    for (int i = 0; i < count; i++) begin
+      marker_queues.push_back(fresh_queue());
+      add_queue(marker_queues[i], node_old, 4);
     end
     wait_commands();
     qm.node_stalled[node_old] = 1;
     qm.hold_new_markers = 1;
     qm.deq_percent = 100;
-    foreach (q[i])
-      void'(migrate(q[i], node_new));
-    foreach (q[i])
-      wait_at_marker(q[i]);
+    foreach (marker_queues[i])
+      void'(migrate(marker_queues[i], node_new));
+    foreach (marker_queues[i])
+      wait_at_marker(marker_queues[i]);
+  endtask
+
+  task automatic redirect_load_start(logic [8:0] node_old, logic [8:0] node_new, int quiet_slots = 0);
+    open_at_markers(quiet_slots + 4, node_old, node_new);
     load_queues.delete();
     qm.enqueue_clear();
     for (int i = quiet_slots; i < quiet_slots + 4; i++) begin
-      load_queues.push_back(q[i]);
-      qm.enqueue_add(q[i]);
+      load_queues.push_back(marker_queues[i]);
+      qm.enqueue_add(marker_queues[i]);
     end
     qm.frozen_bias = 0;
     qm.enq_percent = 100;
@@ -1746,19 +1753,8 @@ module qme_tb;
   // Two migrations wait at their markers with FROZEN reported and two cells
   // held each, so every later enqueue of either queue is a journal record.
   task automatic two_held_queues(logic [8:0] node_old, logic [8:0] node_new);
-    load_queues.delete();
-    for (int i = 0; i < 2; i++) begin
-      load_queues.push_back(fresh_queue());
-      add_queue(load_queues[i], node_old, 4);
-    end
-    wait_commands();
-    qm.node_stalled[node_old] = 1;
-    qm.hold_new_markers = 1;
-    qm.deq_percent = 100;
-    foreach (load_queues[i])
-      void'(migrate(load_queues[i], node_new));
-    foreach (load_queues[i])
-      wait_at_marker(load_queues[i]);
+    open_at_markers(2, node_old, node_new);
+    load_queues = marker_queues;
     qm.enqueue_clear();
     qm.enq_percent = 0;
     for (int i = 0; i < 2; i++) begin
