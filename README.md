@@ -171,9 +171,9 @@ The test command, which CI runs through `.ci/run`:
 CI runs the sign-off command's lock, design, bench, mutant and coverage
 checks, the four-state reset simulation, the TAP map check, the flow
 through placement, `signoff run --early` and the floorplan check. The CI run
-of 3ad1664 passed in 1,413 s on a clean clone with an empty HOME, while run
-r20 shared the machine; the commits after it change documents, the record
-and `scripts/views_liberty.py`, which CI does not run.
+of 0044cbf passed in 1,608 s on a clean clone with an empty HOME, over the
+20 minutes aimed at (910 s at 4109273); the cause of the longer time has not
+been traced. The run of 3ad1664 passed in 1,413 s beside run r20.
 
 Other targets:
 
