@@ -1102,8 +1102,9 @@ tck      FF      133.5 / 157.8 / 170.7                                     37.2 
 =======  ======  ===========================  ===========================  ============  ==============
 
 The skew of run r20 is over the 50 ps above, at SS and at FF, while run r18
-kept 41.1 ps at SS with the same scripts, and one leaf buffer of run r20
-gives 72.6 ps of clock slew at TT. Both are open items of the sign-off list.
+kept 41.1 ps at SS with the same scripts. In r20, 12 register clock pins have
+more than 60 ps of clock slew at TT, the worst 72.6 ps below one clock gate's
+leaf buffer. Both are open items of the sign-off list.
 
 The ``clk`` tree is 4 to 7 cells deep and holds 665 buffers and no dummy
 load for 9,783 register and 9 macro clock pins, 192 of them below the
