@@ -1066,6 +1066,11 @@ taken off the clock before it and hung on its tree afterwards.
 * Each gate drives its 12 to 18 flops through one ``BUFx8`` leaf buffer at
   their centre. Driven by the gate itself, those flops saw
   clock slews up to 107 ps at TT in a trial, against the 60 ps limit.
+* Where a gate's flops spread over more than 30 um around their bounding
+  box (half perimeter), they are split at the median of the longer side
+  between two leaf buffers, each at the centre of its half. Flops of
+  neighbouring slots lie interleaved, and in run r20 one leaf with 18 flops
+  over 43 um reached 72.6 ps of clock slew at TT once routed.
 * Gates within 20 um share a ``BUFx8`` driver, up to four to a driver.
 * Each macro gets a ``BUFx12f`` just outside its edge beside its clock pin.
 * Each driver hangs on a copy of a tree buffer, placed beside it and fed

@@ -89,10 +89,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
-# Each clock gate drives its 12 to 18 flops through one leaf buffer; the
-# gates go behind shared buffers in groups of up to 4 within 20 um.
+# Each clock gate drives its 12 to 18 flops through one leaf buffer, or two
+# where the flops spread over more than 30 um around; the gates go behind
+# shared buffers in groups of up to 4 within 20 um.
 export QME_GATE_MASTER      = ICGx2_ASAP7_75t_L
 export QME_GATE_LEAF_BUFFER = BUFx8_ASAP7_75t_L
+export QME_GATE_LEAF_SPAN   = 30
 export QME_GATE_GROUP_SIZE  = 4
 export QME_GATE_GROUP_UM    = 20
 export QME_GATE_DRIVER      = BUFx8_ASAP7_75t_L

@@ -87,15 +87,19 @@ proc clock_driver {name master x y} {
 # One leaf buffer below each gate, at the centre of its flops. Driven by the
 # gate itself, 12 to 18 flops over up to 44 um had clock slews up to 107 ps
 # at TT in trial g1, against the 60 ps limit.
+#
+# Flops of neighbouring slots lie interleaved, so one gate's flops can spread
+# over 40 um. Where their box is more than QME_GATE_LEAF_SPAN um around (half
+# perimeter), they are split at the median of its longer side between two
+# leaf buffers, each at the centre of its half. In r20, 18 flops over 43 um
+# behind one leaf gave 72.6 ps of clock slew at TT once routed, against 34 ps
+# estimated from placement.
 set ::qme_gate_leaf_master [setting QME_GATE_LEAF_BUFFER]
-proc insert_gate_leaf {gate} {
-  set gated [[$gate findITerm GCLK] getNet]
-  set sinks {}
+set ::qme_gate_leaf_span [setting QME_GATE_LEAF_SPAN]
+proc leaf_for {gated sinks} {
   set x 0
   set y 0
-  foreach iterm [$gated getITerms] {
-    if {![$iterm isInputSignal]} { continue }
-    lappend sinks $iterm
+  foreach iterm $sinks {
     lassign [iterm_center $iterm] px py
     set x [expr {$x + $px}]
     set y [expr {$y + $py}]
@@ -108,6 +112,31 @@ proc insert_gate_leaf {gate} {
   }
   [$leaf findITerm A] connect $gated
 }
+
+proc insert_gate_leaf {gate} {
+  set gated [[$gate findITerm GCLK] getNet]
+  set placed {}
+  foreach iterm [$gated getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    lappend placed [list $iterm {*}[iterm_center $iterm]]
+  }
+  set xs [lmap entry $placed { lindex $entry 1 }]
+  set ys [lmap entry $placed { lindex $entry 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  if {$width + $height <= $::qme_gate_leaf_span * $dbu} {
+    leaf_for $gated [lmap entry $placed { lindex $entry 0 }]
+    return
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lmap entry [lsort -integer -index $axis $placed] { lindex $entry 0 }]
+  set half [expr {([llength $sorted] + 1) / 2}]
+  leaf_for $gated [lrange $sorted 0 [expr {$half - 1}]]
+  leaf_for $gated [lrange $sorted $half end]
+  incr ::qme_split_gates
+}
+set ::qme_split_gates 0
 set ::qme_gate_leaves 0
 
 # ----------------------------------------------------------------------------
@@ -160,7 +189,7 @@ while {[llength $pending] > 0} {
   }
   lappend ::qme_hangs [list $buffer $root $flops 0]
 }
-puts "post_cts: [llength $::qme_gate_clocks] clock gates in $groups groups"
+puts "post_cts: [llength $::qme_gate_clocks] clock gates in $groups groups, $::qme_gate_leaves leaf buffers below them, $::qme_split_gates gates split"
 
 # ----------------------------------------------------------------------------
 # Macro clock pins through a buffer at the pin
