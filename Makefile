@@ -22,7 +22,7 @@ REPORTS   = $(WORK_HOME)/reports/asap7/qme/$(FLOW_VARIANT)
 FLOORPLAN = $(WORK_HOME)/floorplan/$(FLOW_VARIANT)
 
 .PHONY: all synth floorplan place cts route final eco views handoff plan ir congestion picture snapshot triage check-floorplan model bench early xcheck ci clean-flow \
-        scan-final xcheck-final bist-final vt-final check-final ir-bist clock-final clock-stage chain-order own-final handoff-ir views-write views-check tap-map shift-hold signoff
+        scan-final xcheck-final bist-final vt-final check-final ir-bist clock-final clock-stage chain-order own-final handoff-ir views-write views-check tap-map shift-hold signoff placed-checks
 
 all: place
 
@@ -274,5 +274,10 @@ xcheck:
 tap-map:
 	$(PYTHON) scripts/tap_map.py
 
-ci: bench xcheck tap-map place early check-floorplan
+# .ci/run makes this with -j2, so that the bench runs beside the flow; the
+# checks of the placed database wait for placement.
+ci: bench xcheck tap-map placed-checks
+
+placed-checks: place
+	$(MAKE) --no-print-directory early check-floorplan
 

@@ -166,7 +166,10 @@ A release is made in this sequence, as release 1.0's check ran it:
 
 The test command, which CI runs through `.ci/run`:
 
-    make ci
+    make -j2 ci
+
+The bench then runs beside the flow, and the checks of the placed database
+follow placement.
 
 CI runs the sign-off command's lock, design, bench, mutant and coverage
 checks, the four-state reset simulation, the TAP map check, the flow
