@@ -12,7 +12,9 @@ PYTHON_EXE   ?= python3
 # The platform overwrites DONT_USE_CELLS, so it is repeated here.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
+# The flow's own steps run one at a time, because some of them read files
+# that its rules do not name.
+ORFS = $(MAKE) -j1 -C $(FLOW_HOME) --no-print-directory \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
        WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) \
        NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
