@@ -174,9 +174,13 @@ follow placement.
 CI runs the sign-off command's lock, design, bench, mutant and coverage
 checks, the four-state reset simulation, the TAP map check, the flow
 through placement, `signoff run --early` and the floorplan check. The CI run
-of 0044cbf passed in 1,608 s on a clean clone with an empty HOME, over the
-20 minutes aimed at (910 s at 4109273); the cause of the longer time has not
-been traced. The run of 3ad1664 passed in 1,413 s beside run r20.
+of 27f6dfd passed in 1,316 s on a clean clone with an empty HOME, while a
+record run (r21) used 7 of the machine's 15 cores, which is still over the
+20 minutes aimed at. The bench alone takes about 200 s and now runs beside
+the flow; the flow through placement takes about 20 minutes, most of it in
+global placement (256 s) and the scan swap (158 s). Earlier runs beside a
+record run took 1,413 s (3ad1664) and 1,608 s (0044cbf), and 910 s at
+4109273.
 
 Other targets:
 
