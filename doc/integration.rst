@@ -27,7 +27,7 @@ Item                   Value
 =====================  ==========================================
 Die                    268.92 x 134.46 um (2:1), 36,159 um2
 Core                   266.76 x 132.30 um, 1.08 um in from each edge
-Starting utilization   52.5% at the floorplan (r20)
+Starting utilization   52.5% at the floorplan (r21)
 Orientation            N only, the macro row along the north edge
 Signal layers          M1 to M7
 Supply layers          M1 and M2 rails, M5 to M9 straps
@@ -95,11 +95,11 @@ block leaves of that limit. The table gives the block's figures.
 ==============================  ========  ========  ========  ======================
 Workload                        Power     VDD drop  VSS drop  Share of the 2.4%
 ==============================  ========  ========  ========  ======================
-bench, full event rate          75.40 mW  0.98%     0.83%     41% (VDD)
+bench, full event rate          75.41 mW  0.98%     0.83%     41% (VDD)
 BIST on all nine macros         74.6 mW   1.32%     1.15%     55% (VDD)
 ==============================  ========  ========  ========  ======================
 
-The bench figures are the sign-off command's on run r20. The BIST figures
+The bench figures are the sign-off command's on run r21. The BIST figures
 are ``flow/ir.tcl`` on the same database, with the BIST simulation's
 activity and each macro's Liberty power plus its figure from the
 specification.
@@ -112,16 +112,16 @@ the 50 MHz test clock and is asynchronous to ``clk``. The parent's tree must
 balance to the block's insertion delay at ``clk``. The table gives the
 insertion delay from the ``clk`` pin to the register and macro clock pins,
 with the extracted wires and without derates, from
-``flow/clock_report.tcl`` on run r20. The macros are clocked ahead of the
+``flow/clock_report.tcl`` on run r21. The macros are clocked ahead of the
 registers on purpose, to give their inputs hold margin.
 
 =======  ======  ===========================  ===========================  ========
 Clock    Corner  Registers min/mean/max (ps)  Macros min/mean/max (ps)     Skew
 =======  ======  ===========================  ===========================  ========
-clk      SS      256.7 / 283.2 / 312.3        223.0 / 246.6 / 256.8        55.5 ps
-clk      FF      147.2 / 167.0 / 197.3        133.7 / 151.7 / 159.0        50.1 ps
-tck      SS      233.0 / 263.3 / 281.0                                     48.0 ps
-tck      FF      133.5 / 157.8 / 170.7                                     37.2 ps
+clk      SS      256.6 / 285.3 / 313.8        225.1 / 249.3 / 259.7        57.3 ps
+clk      FF      146.7 / 168.9 / 201.5        135.8 / 154.3 / 165.3        54.8 ps
+tck      SS      233.3 / 264.6 / 283.0                                     49.7 ps
+tck      FF      133.6 / 158.4 / 172.0                                     38.4 ps
 =======  ======  ===========================  ===========================  ========
 
 The figures start at the clock edge on the pin as the functional SDC drives
@@ -136,23 +136,23 @@ Each corner has a late view (``qme_slow.lib``, ``qme_fast.lib``) and an
 early view (``qme_slow_early.lib``, ``qme_fast_early.lib``). They are read
 with ``read_liberty -max`` and ``read_liberty -min``, because the timing
 model writes one clock-to-output delay and the early one is 51 to 81 ps
-shorter at SS and 28 to 44 ps at FF over the 458 output arcs of run r20.
+shorter at SS and 28 to 45 ps at FF over the 458 output arcs of run r21.
 The views include the block's clock insertion delay and its 5% derates
 (10% on the macros), so the parent must time them with
 propagated clocks and must not derate the block's arcs again. With ideal
 clocks at the parent, the clock-to-output arcs lose the insertion delay. The
 table compares a few arcs of the SS views with the block's own timing in
-``flow/views_timing.tcl`` on run r20, in ps.
+``flow/views_timing.tcl`` on run r21, in ps.
 
 ================  ================================  =======  =======
 Port              Arc                               Block    View
 ================  ================================  =======  =======
-``ev_valid[0]``   setup to ``clk`` rise, rise       81.11    81.11
-``ev_valid[0]``   hold to ``clk`` rise, rise        126.58   126.58
-``jtag_tdi``      hold to ``jtag_tck`` rise, rise   122.06   122.06
-``lnk_valid[0]``  late from ``clk`` at 4 fF, rise   484.38   484.38
-``lnk_valid[0]``  early from ``clk`` at 4 fF, rise  411.06   411.06
-``jtag_tdo``      late from ``jtag_tck`` fall       403.15   403.15
+``ev_valid[0]``   setup to ``clk`` rise, rise       101.51   101.51
+``ev_valid[0]``   hold to ``clk`` rise, rise        111.25   111.25
+``jtag_tdi``      hold to ``jtag_tck`` rise, rise   121.20   121.20
+``lnk_valid[0]``  late from ``clk`` at 4 fF, rise   498.43   498.43
+``lnk_valid[0]``  early from ``clk`` at 4 fF, rise  422.93   422.93
+``jtag_tdo``      late from ``jtag_tck`` fall       402.09   402.09
 ================  ================================  =======  =======
 
 ``scripts/views_check.py`` compares 44 arcs at each corner and fails on a

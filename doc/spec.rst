@@ -1094,34 +1094,39 @@ these steps, and the record of run r15 gives the trials that chose them.
 The chip places the block once per pipe and balances its own tree to the
 block's insertion delay at ``clk``. ``flow/clock_report.tcl`` measures it on
 the final database with the extracted wires, one corner per session and
-without derates. The table gives the figures of run r20, from the clock
+without derates. The table gives the figures of run r21, from the clock
 edge at the pin through the SDC's ``BUFx4`` driving cell.
 
 =======  ======  ===========================  ===========================  ============  ==============
 Clock    Corner  Registers min/mean/max (ps)  Macros min/mean/max (ps)     Skew (ps)     Port regs skew
 =======  ======  ===========================  ===========================  ============  ==============
-clk      SS      256.7 / 283.2 / 312.3        223.0 / 246.6 / 256.8        55.5          30.9
-clk      FF      147.2 / 167.0 / 197.3        133.7 / 151.7 / 159.0        50.1          39.8
-tck      SS      233.0 / 263.3 / 281.0                                     48.0          36.5
-tck      FF      133.5 / 157.8 / 170.7                                     37.2          31.0
+clk      SS      256.6 / 285.3 / 313.8        225.1 / 249.3 / 259.7        57.3          32.4
+clk      FF      146.7 / 168.9 / 201.5        135.8 / 154.3 / 165.3        54.8          45.7
+tck      SS      233.3 / 264.6 / 283.0                                     49.7          38.2
+tck      FF      133.6 / 158.4 / 172.0                                     38.4          31.1
 =======  ======  ===========================  ===========================  ============  ==============
 
-The skew of run r20 is over the 50 ps above, at SS and at FF, while run r18
-kept 41.1 ps at SS with the same scripts. In r20, 12 register clock pins have
-more than 60 ps of clock slew at TT, the worst 72.6 ps below one clock gate's
-leaf buffer. Both are open items of the sign-off list.
+The skew of run r21 misses the 50 ps above, at SS and at FF, while run r18
+kept 41.1 ps at SS. An arrival listing of r21's final database at SS puts
+the 413 registers of one tree branch (``clknet_5_30_0_clk``) 20 ps before
+the registers' mean, and the freeze unit's open-slot gates, whose leaves
+were split, up to 28 ps after it. The tap of each group of gates is chosen
+among the levels of one path, and in r21's tree stage the last tap search
+left one group's mean 25.5 ps from the registers' mean. The
+clock slew at the registers is within the 60 ps limit of sign-off, at
+40.5 ps at TT (run r21).
 
-The ``clk`` tree is 4 to 7 cells deep and holds 665 buffers and no dummy
-load for 9,783 register and 9 macro clock pins, 192 of them below the
-clock gates, one to a gate. Release 1.0's tree builder gave the gates a tree
+The ``clk`` tree is 4 to 7 cells deep and holds 755 buffers and no dummy
+load for 9,783 register and 9 macro clock pins, 281 of them below the
+192 clock gates, one or two to a gate. Release 1.0's tree builder gave the gates a tree
 of their own and each gate a small tree below it, with 1,038 buffers, 487
 dummy loads and 90.0 ps of skew at SS (run r14). The clock network takes
-5.2% of the power at SS and 5.9% at FF with every input toggling at 0.2 of
-the clock rate, against 7.0% and 8.0% in r14, and 6.34 of 75.40 mW at the
-bench workload in sign-off (run r20).
+5.3% of the power at SS and 6.1% at FF with every input toggling at 0.2 of
+the clock rate, against 7.0% and 8.0% in r14, and 6.34 of 75.41 mW at the
+bench workload in sign-off (run r21).
 
 Every macro is clocked ahead of the registers' mean at both corners, by
-26 to 60 ps at SS and 8 to 33 ps at FF (run r20). Map macros 2 and 3 are the latest,
+26 to 60 ps at SS and 4 to 33 ps at FF (run r21). Map macros 2 and 3 are the latest,
 because they share one tap copy whose net runs 119 um up the channel between
 them. At the minimum spacing that net took 18.3 fF of coupling from the
 channel's signal wires, which the tree stage's estimate does not see, and

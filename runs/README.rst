@@ -34,6 +34,7 @@ r17   026261c (clean)               5_2_route     stopped     out of memory  +14
 r18   f8b47dc (clean), d0cdb94      ECO swaps     +21.3       0.00           +8.0        0         0         10,040
 r19   d0cdb94 (clean), release      ECO swaps     +21.3       0.00           +8.0        0         0         10,040
 r20   3120762 (clean), 2ad7896      sign-off      +23.0       0.00           +13.5       0         0         9,970
+r21   8db96e0 (clean), 52ff0ce      sign-off      +28.9       0.00           +10.4       0         0         9,992
 ====  ============================  ============  ==========  =============  ==========  ========  ========  =============
 
 For r05 and r06 the figures are the flow's own after the clock tree and at
@@ -48,7 +49,7 @@ Records: ``r01-first-synthesis.rst``, ``r02-placed-trial.rst``,
 ``r14-release-rebuild.rst``, ``r15-clock-tree.rst``,
 ``r16-macro-hold.rst``, ``r17-out-of-memory.rst``,
 ``r18-macro-clock-spacing.rst``, ``r19-release-1.1.rst``,
-``r20-engine-repair.rst``. For r08 and r09 the
+``r20-engine-repair.rst``, ``r21-clock-leaves.rst``. For r08 and r09 the
 figures are the sign-off command's on the routed database (setup at SS, hold
 worst of SS and FF, cell area without macros). The outlines of the nine
 macros add 9,328.6 um2 to each area, as sign-off counts them. For r10 the
@@ -60,10 +61,11 @@ column is the detailed router's count in its stubborn-tiles iteration,
 where the run was stopped. For r12 the figures are the sign-off command's
 on the ECO variant, as for r08 and r09. For r13 the hold figure is the
 ECO's own before its routing stopped, and the DRC column is the main
-route's last count. For r14 to r16 and r18 to r20 the figures are the sign-off
+route's last count. For r14 to r16 and r18 to r21 the figures are the sign-off
 command's on the ECO variant, with the cell area in um2 without macros.
 r20 ended SIGNOFF FAIL on clock slew, with its later steps resumed at
-2ad7896 in the same build. For
+2ad7896 in the same build. r21 gave SIGNOFF PASS on its second sign-off
+run, at 52ff0ce in the same build, once r20's pending row was removed. For
 r17 the hold figure is the flow's own at global route, and the DRC column
 is the detailed router's count after its first iteration, where the kernel
 stopped it.

@@ -16,13 +16,12 @@ contract [doc/interface.rst](doc/interface.rst) and the integration notes
 
 ![Routed qme: macro row along the north edge, logic below it and in the west](doc/qme_routed.png)
 
-Routed layout of run r20 (ECO variant `base_eco`), drawn from its GDS by
+Routed layout of run r21 (ECO variant `base_eco`), drawn from its GDS by
 `flow/gds_picture.py` with the supply layers hidden and every macro named.
 The same database's placement coloured by unit, drawn by
 `flow/placement_picture.py`, is [doc/qme_units.png](doc/qme_units.png). The
-`clk` tree by arrival, drawn by the flow's final report, is
-[doc/qme_clock_tree.png](doc/qme_clock_tree.png) from run r18 and has not
-been drawn again.
+`clk` tree by arrival, drawn by the flow's final report of the same run,
+is [doc/qme_clock_tree.png](doc/qme_clock_tree.png).
 
 ## Targets and results
 
@@ -36,38 +35,39 @@ paths through a macro, the power and the IR drop are estimates.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Cells (planned size) | about 50,000 in the requirements' estimate; about 66,000 at 32 slots in the specification (section 10.6) | 65,924 synthesized with SLOTS = 32, macros included; 76,267 logic cells placed, with scan, tree, repair and the delay cells on shift paths and macro inputs | r20, 3120762 |
+| Cells (planned size) | about 50,000 in the requirements' estimate; about 66,000 at 32 slots in the specification (section 10.6) | 65,924 synthesized with SLOTS = 32, macros included; 76,414 logic cells placed, with scan, tree, repair and the delay cells on shift paths and macro inputs | r21, 8db96e0 |
 | SLOTS | 32 to 64, nearest the size | 32 | r01, 888f7e8 |
-| Setup WNS at SS, func and bist | >= 0, and +17.5 ps kept from release 1.0 | +23.0 ps (+212.1 ps in shift) | r20, 3120762 |
-| Hold WNS, every mode, SS and FF | >= 0 | +13.5 ps at FF (func and bist), +13.7 ps in shift; +18.6 ps at SS | r20, 3120762 |
-| Hold margins at FF (specification, section 10.7) | functional paths 6 ps, macro inputs 10 ps | +13.5 ps over every endpoint of func and bist at FF, macro inputs included | r20, 3120762 |
-| Shift-path hold margin at FF | 10 ps (specification, section 10.7) | no shift-path endpoint under 10 ps | r20, 3120762 (`make shift-hold` on its final database) |
-| Router violations | 0 | 0 after iteration 7, route stage 1 h 27 min on 7 threads | r20, 3120762 |
-| DRC, LVS | clean | deck PASS (258 rules), LVS PASS | r20, 3120762 |
-| Outline | 2:1, 52% start, die at most 36,160 um2 | 268.92 x 134.46 um (36,159 um2), 52.5% at the floorplan, 55.2% routed | r20, 3120762 |
-| Scan chains | 16, within 1% | 16 of 619 flops (0.00%), 1 lockup; shift simulation of the final netlist PASS | r20, 3120762 |
-| BIST through the TAP | all nine macros pass | PASS on the final netlist | r20, 3120762 |
-| SLVT share | at most 35% | 15.4% of 76,267 logic cells (13.0% of their area); filler, decap, tap and macros left out | r20, 3120762 |
-| Signal layers | M1 to M7 | no net above M7 | r20, 3120762 |
-| Static IR drop | at most 2.4% at the workload | 0.98% VDD, 0.83% VSS at the bench workload (75.40 mW, sign-off); 1.32% VDD, 1.15% VSS at the BIST workload (74.6 mW, `flow/ir.tcl`) | r20, 3120762 |
-| Clock insertion delay | reported for the chip's tree | clk 256.7 to 312.3 ps at SS (mean 283.2), 147.2 to 197.3 ps at FF (mean 167.0); macros 246.6 ps at SS on average, every one ahead of the registers' mean at both corners | r20, 3120762 (`flow/clock_report.tcl`) |
-| Clock skew at SS (specification, section 9.4) | at most 50 ps, port registers within sign-off's 50 ps | **missed:** 55.5 ps at SS, 50.1 ps at FF (41.1 ps in r18); port registers 30.9 ps, 17.8 ps in sign-off's check | r20, 3120762 (`flow/clock_report.tcl`, sign-off) |
-| Clock slew at register clock pins | at most 60 ps (sign-off) | **missed:** 72.6 ps at TT on 12 of 9,935 pins (47.7 ps in r18) | r20, 3120762 (sign-off) |
-| Clock tree size and power (specification, section 9.4) | at most 1,000 buffers and inverters, clock power below release 1.0's | 665 and no dummy load; 6.34 of 75.40 mW at the bench workload (release 1.0: 7.39 of 76.36 mW), 5.2% at SS in the clock report | r20, 3120762 |
-| Redirect latency | at most 5 cycles | 4 cycles, pin to pin | r20, 3120762 (sign-off bench) |
-| Migration cycles | at most 16 | 16 (worst of 399 migrations) | r20, 3120762 (sign-off bench) |
-| Events per cycle | 4 | 4.0, all four lanes every cycle for 12,000 cycles | r20, 3120762 (sign-off bench) |
-| Bench runs on RTL | all pass | 16 of 16 items | r20, 2ad7896 |
-| Bench on the netlists | all pass | 24 of 24 items, synthesized and final, from seeds 1 to 3 and all ones | r20, 2ad7896 |
-| Coverage | 90% of lines and branches | 99.4% lines, 97.2% branches, no exclusion | r20, 2ad7896 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20, no survivor | r20, 2ad7896 |
-| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL** with `--record`: 27 passed, clocks failed (clock slew above). Release 1.1 (d0cdb94, run r19) and release 1.0 (be4dc88, run r14) stay signed off with `--release` | r20; r19, d0cdb94; r14, be4dc88 |
+| Setup WNS at SS, func and bist | >= 0, and +17.5 ps kept from release 1.0 | +28.9 ps (+191.6 ps in shift) | r21, 8db96e0 |
+| Hold WNS, every mode, SS and FF | >= 0 | +10.6 ps at FF (func and bist), +10.4 ps in shift; +23.4 ps at SS | r21, 8db96e0 |
+| Hold margins at FF (specification, section 10.7) | functional paths 6 ps, macro inputs 10 ps | +10.6 ps over every endpoint of func and bist at FF, macro inputs included | r21, 8db96e0 |
+| Shift-path hold margin at FF | 10 ps (specification, section 10.7) | no shift-path endpoint under 10 ps | r21, 8db96e0 (`make shift-hold` on its final database) |
+| Router violations | 0 | 0 after iteration 8, route stage 1 h 33 min on 7 threads | r21, 8db96e0 |
+| DRC, LVS | clean | deck PASS (258 rules), LVS PASS | r21, 8db96e0 |
+| Outline | 2:1, 52% start, die at most 36,160 um2 | 268.92 x 134.46 um (36,159 um2), 52.5% at the floorplan, 55.2% routed | r21, 8db96e0 |
+| Scan chains | 16, within 1% | 16 of 619 flops (0.00%), 1 lockup; shift simulation of the final netlist PASS | r21, 8db96e0 |
+| BIST through the TAP | all nine macros pass | PASS on the final netlist | r21, 8db96e0 |
+| SLVT share | at most 35% | 15.3% of 76,414 logic cells (12.9% of their area); filler, decap, tap and macros left out | r21, 8db96e0 |
+| Signal layers | M1 to M7 | no net above M7 | r21, 8db96e0 |
+| Static IR drop | at most 2.4% at the workload | 0.98% VDD, 0.83% VSS at the bench workload (75.41 mW, sign-off); 1.32% VDD, 1.15% VSS at the BIST workload (74.6 mW, `flow/ir.tcl`) | r21, 8db96e0 |
+| Clock insertion delay | reported for the chip's tree | clk 256.6 to 313.8 ps at SS (mean 285.3), 146.7 to 201.5 ps at FF (mean 168.9); macros 249.3 ps at SS on average, every one ahead of the registers' mean at both corners | r21, 8db96e0 (`flow/clock_report.tcl`) |
+| Clock skew at SS (specification, section 9.4) | at most 50 ps, port registers within sign-off's 50 ps | **missed:** 57.3 ps at SS, 54.8 ps at FF (55.5 ps in r20, 41.1 ps in r18); port registers 32.4 ps, 21.6 ps in sign-off's check | r21, 8db96e0 (`flow/clock_report.tcl`, sign-off) |
+| Clock slew at register clock pins | at most 60 ps (sign-off) | 40.5 ps at TT, no pin over (72.6 ps on 12 pins in r20) | r21, 8db96e0 (sign-off) |
+| Clock tree size and power (specification, section 9.4) | at most 1,000 buffers and inverters, clock power below release 1.0's | 755 and no dummy load; 6.34 of 75.41 mW at the bench workload (release 1.0: 7.39 of 76.36 mW), 5.3% at SS in the clock report | r21, 8db96e0 |
+| Redirect latency | at most 5 cycles | 4 cycles, pin to pin | r21, 8db96e0 (sign-off bench) |
+| Migration cycles | at most 16 | 16 (worst of 399 migrations) | r21, 8db96e0 (sign-off bench) |
+| Events per cycle | 4 | 4.0, all four lanes every cycle for 12,000 cycles | r21, 8db96e0 (sign-off bench) |
+| Bench runs on RTL | all pass | 16 of 16 items | r21, 52ff0ce |
+| Bench on the netlists | all pass | 24 of 24 items, synthesized and final, from seeds 1 to 3 and all ones | r21, 52ff0ce |
+| Coverage | 90% of lines and branches | 99.4% lines, 97.2% branches, no exclusion | r21, 52ff0ce |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20, no survivor | r21, 52ff0ce |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 passed, on r21's build at 52ff0ce (the record run's own sign-off failed only on r20's stale pending row). Release 1.1 (d0cdb94, run r19) and release 1.0 (be4dc88, run r14) stay signed off with `--release` | r21, 52ff0ce; r19, d0cdb94; r14, be4dc88 |
 
 ## Status
 
-**The repaired RTL is not signed off. Its record run r20 ended SIGNOFF FAIL
-on one check, clock slew. Release 1.1 stays signed off at d0cdb94 (run r19)
-and release 1.0 at be4dc88 (run r14).**
+**The repaired RTL is signed off: run r21 gave SIGNOFF PASS, and every own
+script passed. The specification's clock skew goal of 50 ps is missed
+(57.3 ps at SS). No release run has been made of it; release 1.1 stays
+signed off at d0cdb94 (run r19) and release 1.0 at be4dc88 (run r14).**
 
 Six faults of release 1.1's RTL were found against the interface and the
 specification and mended (design review, section 8): the link ports lost
@@ -82,25 +82,31 @@ the specification follow the changed behaviour. The RTL changes are 7a5d186,
 1241911, 10c831f, 66824e6, be0293d, 5c8f619 and 491faee, each with its
 failing test in its commit or in the merge 2f5717f.
 
-Run r20 ([runs/r20-engine-repair.rst](runs/r20-engine-repair.rst)) is `make
-signoff NUM_CORES=7 SIGNOFF_ARGS=--record` on a clean clone of 3120762 with
-an empty `build/`. It stopped at the hand-off view step, where
-`scripts/views_liberty.py` found the timing model 2.26 ps from the block's
-own timing on one output arc against a 2.0 ps tolerance; after 2ad7896 set
-the tolerance to 3 ps, the remaining steps (views, hand-off, own checks,
-sign-off, IR reports) ran in the same build from 2ad7896, whose RTL, flow
-and constraints equal 3120762's. Every own script passed. Sign-off gave 27
-passed and failed clocks: 12 of 9,935 register clock pins have 72.6 ps of
-clock slew at TT against 60 ps, the worst below one clock gate's leaf
-buffer, which drives 18 flops through 93 um of wire. The clock report's
-skew at SS is 55.5 ps against the specification's 50 ps (section 9.4).
-Both misses stand in `signoff/pending` with their first causes, and both
-come from the clock tree of this placement, which the flow builds as in
-release 1.1. Setup is +23.0 ps at SS, hold +13.5 ps at FF and +18.6 ps at SS,
-and no shift-path endpoint is under 10 ps. `runs/signoff.csv` holds r20's
-figures.
+The first record run of that RTL, r20
+([runs/r20-engine-repair.rst](runs/r20-engine-repair.rst)), failed sign-off
+on clock slew: 12 register clock pins had 72.6 ps at TT against 60 ps, all
+below two clock-gate leaf buffers whose 18 flops each spread over 42 to
+44 um. `flow/post_cts.tcl` now gives a gate whose flops spread over more
+than 30 um two leaf buffers (8db96e0). Run r21
+([runs/r21-clock-leaves.rst](runs/r21-clock-leaves.rst)) is `make signoff
+NUM_CORES=7 SIGNOFF_ARGS=--record` on a clean clone of 8db96e0 with an
+empty `build/`. Every own script passed, and the worst clock slew is
+40.5 ps. Its sign-off failed only because `signoff/pending` still held
+r20's clock slew row, under which nothing failed. The row was removed and
+r21's figures committed in `runs/signoff.csv` (52ff0ce), and `signoff run`
+on the same build at 52ff0ce, whose RTL, flow and constraints equal
+8db96e0's, gave SIGNOFF PASS with 29 checks passed. Setup is +28.9 ps at
+SS, hold +10.4 ps at FF and +23.4 ps at SS, and no shift-path endpoint is
+under 10 ps.
 
-Known weaknesses besides the two misses: with one redirected enqueue a
+The clock report's skew over the register clock pins is 57.3 ps at SS and
+54.8 ps at FF, against the 50 ps goal of specification section 9.4. One
+tree branch of 413 registers is 20 ps early and the freeze unit's
+open-slot gates are up to 28 ps late (run record r21). The goal is not a
+sign-off limit, and the locked pending list admits only rows of sign-off
+checks, so this miss has no row in `signoff/pending`.
+
+Other known weaknesses: with one redirected enqueue a
 cycle the journal gives out about one record a cycle while rows arrive, so a
 ready link port can go without a write, although the backlog does not grow
 (specification, sections 3.4 and 10.2); after a journal fatal error, cells
