@@ -108,9 +108,14 @@ worse than r20's 55.5 ps. A listing of every register's arrival at SS
    earliest: 413 registers below clknet_5_30_0_clk, mean 265.4 ps (registers' mean 285.3 ps), the same branch as in r20
    latest:   leaves of the freeze unit's open-slot gates, 308.0 to 311.1 ps by gate, the latest register 313.8 ps
 
-The tap search after sizing left one group of gates 25.5 ps from the
-registers' mean at the tree stage, because a group's tap can only move
-between the levels of one path. Neither end was changed in this run. The
+Both ends are already there at the tree stage. The same listing on r21's
+tree-stage database, with wires estimated from placement, puts that branch
+14.7 ps before the mean, slot 12's open gate 16.9 ps after it and slot 20's
+first-cell gate 20.5 ps before it. The tap search after sizing left one
+group of gates 25.5 ps from the registers' mean, because the gates of a
+group share one tap, which can only move between the levels of one path,
+and the sizing step did not bring the early branch to the mean (why was
+not traced). Neither end was changed in this run. The
 goal is not a sign-off limit, and the locked pending list admits only rows
 of sign-off checks, so the miss stands in the README and the specification.
 
