@@ -1112,14 +1112,15 @@ the 413 registers of one tree branch (``clknet_5_30_0_clk``) 20 ps before
 the registers' mean, and the freeze unit's open-slot gates, whose leaves
 were split, up to 28 ps after it. The tap of each group of gates is chosen
 among the levels of one path, and in r21's tree stage the last tap search
-left one group's mean 25.5 ps from the registers' mean. The
-clock slew at the registers is within the 60 ps limit of sign-off, at
-40.5 ps at TT (run r21).
+left one group's mean 25.5 ps from the registers' mean. The clock slew at
+the registers is within the 60 ps limit of sign-off, at 40.5 ps at TT
+(run r21).
 
 The ``clk`` tree is 4 to 7 cells deep and holds 755 buffers and no dummy
-load for 9,783 register and 9 macro clock pins, 281 of them below the
-192 clock gates, one or two to a gate. Release 1.0's tree builder gave the gates a tree
-of their own and each gate a small tree below it, with 1,038 buffers, 487
+load for 9,783 register and 9 macro clock pins, 281 of them below the 192
+clock gates, one or two to a gate. Release 1.0's tree builder gave the
+gates a tree of their own and each gate a small tree below it, with 1,038
+buffers, 487
 dummy loads and 90.0 ps of skew at SS (run r14). The clock network takes
 5.3% of the power at SS and 6.1% at FF with every input toggling at 0.2 of
 the clock rate, against 7.0% and 8.0% in r14, and 6.34 of 75.41 mW at the

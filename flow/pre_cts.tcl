@@ -41,8 +41,8 @@ puts "pre_cts: [llength $::qme_mux_clocks] clock mux inputs taken off the clock 
 
 # Clock gates are taken off the clock net too, so that the tree builder gives
 # them neither a gated tree below nor a tree of their own above. Each gate
-# is made QME_GATE_MASTER here, and gets one or two leaf buffers below it and its
-# place on the register tree once that is built (flow/post_cts.tcl).
+# is made QME_GATE_MASTER here, and gets one or two leaf buffers below it
+# and its place on the register tree once that is built (flow/post_cts.tcl).
 if {![info exists ::env(QME_GATE_MASTER)] || $::env(QME_GATE_MASTER) eq ""} {
   error "pre_cts: QME_GATE_MASTER is not set"
 }
