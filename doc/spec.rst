@@ -1120,11 +1120,10 @@ The ``clk`` tree is 4 to 7 cells deep and holds 755 buffers and no dummy
 load for 9,783 register and 9 macro clock pins, 281 of them below the 192
 clock gates, one or two to a gate. Release 1.0's tree builder gave the
 gates a tree of their own and each gate a small tree below it, with 1,038
-buffers, 487
-dummy loads and 90.0 ps of skew at SS (run r14). The clock network takes
-5.3% of the power at SS and 6.1% at FF with every input toggling at 0.2 of
-the clock rate, against 7.0% and 8.0% in r14, and 6.34 of 75.41 mW at the
-bench workload in sign-off (run r21).
+buffers, 487 dummy loads and 90.0 ps of skew at SS (run r14). The clock
+network takes 5.3% of the power at SS and 6.1% at FF with every input
+toggling at 0.2 of the clock rate, against 7.0% and 8.0% in r14, and 6.34
+of 75.41 mW at the bench workload in sign-off (run r21).
 
 Every macro is clocked ahead of the registers' mean at both corners, by
 26 to 60 ps at SS and 4 to 33 ps at FF (run r21). Map macros 2 and 3 are the latest,
