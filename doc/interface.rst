@@ -416,6 +416,12 @@ returns the written value. A scheduler lookup and an engine write to the same
 map entry in one cycle are ordered by the rule in 4.2. Link writes of one slot
 never meet on one address.
 
+A node word with an uncorrectable error is never updated. An increment,
+decrement or NODE_READ that closely follows another operation on the same
+node takes that operation's result instead of the macro's word, and with it
+the uncorrectable state. It is then skipped or answered UNCORRECTABLE as
+well, but it is not counted again and sends no ERROR packet.
+
 8 Clocks, resets and modes
 ==========================
 

@@ -2206,6 +2206,9 @@ module qme_tb;
       add_queue(q[0], node, 2);
       wait_commands();
       void'(migrate(q[0], node + 9'd1));
+      // The read follows the skipped increment closely enough to take its
+      // forwarded result, which must keep the word's uncorrectable state.
+      void'(send(OP_NODE_READ, 48'(node)));
       wait_at_marker(q[0]);
       execute(OP_NODE_READ, 48'(node), data);
       release_marker(q[0]);
