@@ -2183,6 +2183,7 @@ module qme_tb;
   task automatic memory_node(int bank);
     logic [8:0]  node;
     logic [11:0] q [8];
+    logic [11:0] healthy;
     logic [63:0] data;
     int          depth;
     int          extra;
@@ -2213,6 +2214,33 @@ module qme_tb;
       execute(OP_NODE_READ, 48'(node), data);
       release_marker(q[0]);
       wait_migration(q[0]);
+
+      // A read must keep the uncorrectable state also when it forwards from
+      // the older of the two held results, that is, when the decrement of a
+      // healthy node issues between the skipped increment and the read. The
+      // healthy queue's marker is released at each offset after the MIGRATE
+      // beat is taken, which moves that decrement from ahead of the
+      // increment to behind the read.
+      qm.node_stalled[node + 9'd2] = 1;
+      for (int offset = 0; offset <= 15; offset++) begin
+        healthy = fresh_queue();
+        add_queue(healthy, node + 9'd2, 2);
+        q[0] = fresh_queue();
+        add_queue(q[0], node, 2);
+        wait_commands();
+        void'(migrate(healthy, node + 9'd3));
+        wait_at_marker(healthy);
+        void'(migrate(q[0], node + 9'd1));
+        void'(send(OP_NODE_READ, 48'(node)));
+        for (int waited = 0; waited < 100 && beat_data.size() > 1; waited++)
+          tick();
+        tick(offset);
+        release_marker(healthy);
+        wait_migration(healthy);
+        wait_at_marker(q[0]);
+        release_marker(q[0]);
+        wait_migration(q[0]);
+      end
       expect_counts(corrected, uncorrectable);
       settle();
       return;
