@@ -180,11 +180,13 @@ follow placement.
 CI runs the sign-off command's lock, design, bench, mutant and coverage
 checks, the four-state reset simulation, the TAP map check, the flow
 through placement, `signoff run --early` and the floorplan check. The bench
-takes about 200 s, and the flow through placement 21 to 25 minutes, most
-of it in global placement and the scan swap. CI is over the 20 minutes
-aimed at. The CI run of 90e9586 passed in 1,594 s on a
-clean clone with an empty HOME, with only a short timing query beside it;
-its global placement took 319 s and its scan swap 214 s. The run of 27f6dfd
+takes about 200 s, and the flow through placement 19 to 27 minutes, most
+of it in global placement and the scan swap, so CI ends near the 20
+minutes aimed at or over them. The CI run of 4d73d7a passed in 1,182 s on
+a clean clone with an empty HOME, with 252 s in global placement and 112 s
+in the scan swap with its floorplan step. The run of 90e9586 passed in
+1,594 s on a clean clone with only a short timing query beside it; its
+global placement took 319 s and its scan swap 214 s. The run of 27f6dfd
 passed in 1,316 s beside record run r21, with 256 s and 158 s for those
 steps. Why the same steps took longer on the quieter machine was not
 traced.
